@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers who had no part
+in it and were given only the requirements and the plan. Each finding below
+has a failing case worked through the plan, and the fix now in the
+specification. Every high and medium finding names the testbench run, model
+property or flow run that fails if the fault comes back. Testbench runs are
+named by their plusargs (``test=reset`` is the run ``+test=reset``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Walk credits after reset. The block clears its credit count while the
+       walker still counts its slots as held, so no walk is sent again. If
+       both reset together, the walker's first credits arrive during the TLB
+       clear. Stale fills of walks taken before reset can wake a new group.
+     - high
+     - Output ``walk_enable``, low in reset and during every clear. The walker
+       drops its walks and sends no credits while it is low, and returns one
+       credit per free slot when it rises. Credits count only while it is
+       high.
+     - ``test=reset`` (walker model drops walks, credits counted across
+       reset), ``test=walker``; message model
+   * - DR-02
+     - A queued refill escapes the invalidate sweep. With one refill in
+       flight and one queued, every group can be freed while the queued refill
+       waits. It writes after the sweep, and a lookup after the acknowledge
+       hits a translation from before the invalidate.
+     - high
+     - The sweep starts only when the lookup pipeline is empty, every group
+       is free, and the fill register, the refill queue and every refill write
+       are done.
+     - ``test=invalidate`` (page table changed at the invalidate, fills
+       outstanding)
+   * - DR-03
+     - Miss responses starve behind hits. A group that has been drained into
+       the arbiter no longer counts as old, so a stream of hits holds its
+       responses back without bound. Late hits lose their priority the same
+       way.
+     - high
+     - A group's age runs from its fill until its last response has left.
+       Miss-class entries carry their group's fill time. The miss class goes
+       first while anything is over ``AGE_LIMIT``.
+     - ``test=age`` (bound ``AGE_LIMIT`` + 2 *N* + 32 under a hit stream)
+   * - DR-04
+     - Ready stays high after reset. With ``rst_n`` registered before it fans
+       out, ``req_ready`` is still 1 on the second edge after ``rst_n``
+       falls, so a transfer is taken while the logic is in reset.
+     - medium
+     - The raw ``rst_n`` feeds the logic of every ready and valid output, so
+       each falls at the first edge that samples it low. A transfer on that
+       edge is lost with everything in flight.
+     - ``test=reset`` (outputs checked at the first edge sampling
+       ``rst_n`` low)
+   * - DR-05
+     - Kit SRAM models. The kit's fakeram model ORs each write into the old
+       word, so the clear leaves X in a four-state run and a refill corrupts
+       the tag. The kit's register-file model has single-port pins.
+     - medium
+     - Own behavioural models of both macros with the Liberty pin names, a
+       plain overwrite and the bit mask.
+     - every testbench run (refill after clear); sign-off ``macros`` check
+       of pin agreement
+   * - DR-06
+     - The drain frees an entry before its response has a slot. A merge
+       reuses the entry and overwrites its payload, the drain reads it again
+       and answers with the wrong tag and translation.
+     - high
+     - The drain reads only while it holds a free miss-class slot, and frees
+       an entry once its response is in that slot.
+     - ``test=backpressure``, ``test=random`` (tag and translation
+       scoreboard); pipeline model
+   * - DR-07
+     - One full bank stops the block. Strided misses fill one bank, take its
+       held slot, and the next miss to it blocks the miss queue, which then
+       refuses hits too.
+     - medium
+     - Banks by an XOR fold of the page bits, misses to other banks pass a
+       held miss, and the miss queue is at least twice as deep as the lookups
+       in flight.
+     - ``test=bank``
+   * - DR-08
+     - A group is freed before its refill lands. A queued miss for page P
+       reaches the group table after P's group has drained and been freed,
+       allocates a second group and sends a second walk.
+     - medium
+     - A drained group stays in DONE, answering late hits, until every
+       lookup that read the TLB before its refill write has passed the group
+       table.
+     - ``test=random`` (no second walk for a page while one is outstanding,
+       late-hit races); pipeline model (one group per page)
+   * - DR-09
+     - Each fill costs two lookup slots, a read to choose the way and then
+       the write.
+     - low
+     - Each miss chooses its refill way from its own read; the refill is one
+       write.
+     - ``test=workload`` (throughput)
+   * - DR-10
+     - SRAM power. Ungated register-file clocks cost about 4.6 mW a pin, so
+       the nine macros would count about 53 mW, mostly under the notch.
+     - high
+     - Every SRAM clock pin is gated per access. The bump model and the
+       counted macro power are stated in the specification.
+     - sign-off ``power`` and ``ir`` on the workload run
+   * - DR-11
+     - The group table and age matrix do not fit in the east half of the
+       north part of the L, while the rows under the notch stay nearly empty.
+     - medium
+     - The pending-buffer SRAMs form one band along the south and east edges
+       under the notch, and the group table and age matrix straddle the
+       notch's inner corner.
+     - ``scripts/check_floorplan.tcl`` (density per region)
+   * - DR-12
+     - Size and sequence. Hold buffers, the clock tree and repair add
+       several thousand cells after synthesis, and changing ``GROUPS`` after
+       the box is sized moves utilization by about 0.4 points a group.
+     - medium
+     - ``GROUPS`` is set from the first synthesis and placement before the
+       box is sized. The placed count is reported against 48,000.
+     - placed count in ``runs/``; ``scripts/check_floorplan.tcl``
+       (utilization of the L)
+   * - DR-13
+     - SRAM supply pins are M4 stripes under an M1 to M4 obstruction,
+       reachable only from a vertical layer, and an M9-only grid would need
+       straps about 8 um apart.
+     - medium
+     - Mesh on M8 and M9, M5 straps over each SRAM only, via stacks to the
+       rails and the straps.
+     - sign-off ``grid`` and ``macros`` (every supply pin reaches the grid)
+
+Checked and holding: the TLB read stage at about 0.6 to 0.76 ns, the group
+table cycle at 0.8 to 0.9 ns for 32 to 48 groups, port budgets with registers
+at the pins, pin counts on each edge, the fit of all nine SRAMs, the SLVT
+limit, and shift at 100 MHz.

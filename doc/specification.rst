@@ -1,0 +1,253 @@
+Kittiwake-TRQ specification
+===========================
+
+Kittiwake-TRQ is one slice of the GPU's shared L2 TLB. It takes translation
+requests from the crossbar, looks them up in a 1,024-entry 4-way TLB and
+answers hits at once. Misses to one page and ASID are merged into a page
+group, each group sends one walk to the page-table walker, and the fill that
+comes back refills the TLB and wakes every request of the group. The block is
+built flat as one level, ``kittiwake_trq``, on ASAP7 at 850 MHz. The GPU
+carries eight slices.
+
+The ports, fields, registers and every outcome seen at the ports are given in
+:doc:`interface`. The cycle-level rules of the miss path, as checked by the
+protocol models, are in :doc:`protocol_model`.
+
+The split of the waiting requests follows "An Energy-Efficient Instruction
+Scheduler Design with Two-Level Shelving and Adaptive Banking" (Zhao et al.,
+section 4, "Two-Level Shelving", and section 5, "Adaptive Banking"): a
+tagless RAM buffer holds the long waits, a small associative queue banked by
+tag bits does the compares, and a reserved entry in each bank serves the
+oldest waiting request so that a busy bank cannot starve it (section 4.3,
+"Avoiding Deadlocks").
+
+Pipeline
+--------
+
+A lookup takes one cycle in each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - accept
+     - the two-entry skid buffer takes the request; opcode decode
+   * - address
+     - TLB port arbitration, set index ``page[7:0] ^ ASID[7:0]``; the four
+       way SRAMs sample the address at the end of the cycle
+   * - read
+     - four-way compare of valid, page and ASID, way select, refill way for a
+       miss; the result is registered
+   * - split
+     - hits and configuration answers enter the hit class, misses the miss
+       queue
+   * - output
+     - the response arbiter picks a class and loads the output register
+
+A hit accepted at edge *k* shows ``rsp_valid`` from edge *k* + 4, against the
+limit of 6 cycles. The TLB port serves the clear sweep first, then a refill
+write, then a lookup. A refill therefore holds the address stage for one
+cycle, which the skid buffer absorbs.
+
+``req_ready`` is registered. It is asserted only when the hit class and the
+miss queue both have room for every lookup in flight plus one, so no lookup
+ever waits at the split.
+
+Units
+-----
+
+One module per file in ``rtl/``. SRAMs and the clock-gate cell are
+instantiated only inside their wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ktrq_request_in``
+     - skid buffer, opcode decode, acceptance rule
+   * - ``ktrq_lookup``
+     - TLB port arbitration, read stage, hit or miss split, refill way,
+       refill write, clear sweep, invalidate sequencing
+   * - ``ktrq_tlb_ram``
+     - four ``fakeram_256x128``, one per way, each clock gated per access
+   * - ``ktrq_miss_queue``
+     - in-order queue of misses and one held slot per group-table bank
+   * - ``ktrq_group_table``
+     - ``GROUPS`` entries in four banks: compare-and-allocate, fill compare,
+       group state, list head, tail and count, refill way, translation, walk
+       selection
+   * - ``ktrq_walk_port``
+     - credit counter and walk output register
+   * - ``ktrq_fill_in``
+     - fill register, ``fill_ready`` and the two-entry refill queue
+   * - ``ktrq_age_matrix``
+     - order of woken groups, oldest-woken select, age against
+       ``AGE_LIMIT``
+   * - ``ktrq_pending_buffer``
+     - 256-entry free map, payload in four ``fakeregfile_128x64``, links in a
+       fifth
+   * - ``ktrq_drain``
+     - walks the selected group's list and builds its responses
+   * - ``ktrq_response_arbiter``
+     - hit class, miss class, priority, output register
+   * - ``ktrq_config``
+     - configuration registers and the cycle counter for fill times
+   * - ``ktrq_clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_L`` with the test enable on ``scan_en``
+
+A TLB way word holds valid, page, ASID, physical page and attributes (97 of
+128 bits). The pending-buffer payload of an entry is its lookup (page, ASID,
+tag and access type); a payload word is 128 bits wide, so two register files
+sit side by side and two pairs cover the 256 entries. The link of an entry is
+a 32-bit half word of the fifth register file, written under the bit mask, so
+one word holds the links of two entries.
+
+Miss path
+---------
+
+A miss enters the miss queue with the refill way that its own read chose (an
+invalid way, else the way of a round-robin pointer) and the sequence number
+of its TLB read. At the group table it is compared with every entry of its
+bank, the XOR fold of its page bits, in one cycle. It merges into a group
+that waits for its walk or fill, allocates a free entry, or finds the page's
+group already filled and is answered from the stored translation as a late
+hit. A merge or allocation takes the free pending entry that the free map
+holds ready, writes the payload and appends the entry to the group's list.
+
+A miss whose bank is full and that matches no group moves to the bank's held
+slot, and the queue goes on, so misses to other banks pass it. When an entry
+of that bank frees, the held miss takes it before any newer miss can. A
+second miss to a bank whose held slot is taken waits at the head of the
+queue. The group table allocates at most one entry a cycle, and the held miss
+wins it.
+
+Each waiting group sends one walk when a credit is free, oldest allocation
+first. A fill is compared with every entry of its bank. The matching group
+stores the translation (or the fault), becomes ready and enters the age
+matrix, and the fill enters the refill queue for one TLB write of the group's
+set and refill way. A fill and a miss that meet on one group in one cycle are
+handled as merge first, then fill. A faulting fill is not written to the TLB.
+
+The drain takes the oldest ready group and reads one pending entry a cycle,
+following the link read in the same cycle. It reads only while it holds a free
+slot in the arbiter's miss class, and frees an entry once its response is in
+that slot. A drained group stays allocated and answers late hits until every
+lookup that read the TLB before its refill write has passed the group table.
+Only then is it freed, so a lookup that read the set before the refill write
+always meets the group, and the TLB never holds one page twice.
+
+Responses
+---------
+
+The arbiter has a hit class of 8 entries (hits, configuration answers and
+unknown opcodes) and a miss class of 8 entries (drained responses and late
+hits, each with its group's fill time). Hits go first. A woken group's age
+counts from its fill until its last response has left the output register.
+While any such age is over ``AGE_LIMIT``, the miss class goes first.
+``AGE_LIMIT`` is at least 8 cycles, so no miss response waits without bound.
+
+Reset, clear and invalidate
+---------------------------
+
+``rst_n`` is registered once at the port and the registered copy resets the
+logic synchronously. The raw ``rst_n`` also enters the logic of ``req_ready``,
+``rsp_valid``, ``fill_ready``, ``walk_valid`` and ``walk_enable``, so each
+falls at the first edge that samples it low. After reset the lookup unit
+writes every set invalid in 256 cycles, while ``req_ready``, ``fill_ready``
+and ``walk_enable`` stay low.
+
+An invalidate stops acceptance. It waits until the lookup pipeline is empty,
+every group has been freed, and the fill register, the refill queue and
+every refill write are done. The TLB is then swept like the reset clear, and
+the acknowledge is queued. No lookup accepted after the invalidate can see an
+older translation.
+
+Clocks and test
+---------------
+
+There is one clock, ``clk_core``, and no asynchronous clock. Modes are
+``func`` (1.176 ns) and ``shift`` (10 ns, ``scan_en`` held at 1). Clock gates
+sit per group-table entry, per queue, per pipeline stage and on each SRAM
+clock pin, which is opened only for an access. Every flop is a scan flop
+(``SDFHx*``), in eight chains stitched by placement. The clock tree is built
+from a list of mid-drive buffers and inverters, with the SRAM clock pins
+balanced to the flops that face them.
+
+Floorplan
+---------
+
+The outline is an L. The walker sits in a notch at the northeast corner that
+takes 40% of the width and 35% of the height, so the L has 0.86 of the
+bounding box's area. The notch has no rows, cells, wires or grid. The box is
+sized so that the scan netlist's cells, taps and macros fill 54% of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band, full height
+     - request input and decode, response arbiter and output register, pins
+       of both crossbar ports
+   * - south band, centre
+     - the four TLB SRAMs as two facing pairs (MY, then R0), each pair sharing
+       one channel where its ways are compared, with the way select above
+   * - south and east edges under the notch
+     - the five pending-buffer SRAMs in one band, with the free map and the
+       drain beside them
+   * - around the notch's inner corner
+     - group table and age matrix, with the walk port on the notch's west
+       edge and the fill input on its south edge
+
+SRAMs are placed flush with the core edge, on the manufacturing grid, in R0 or
+MY only, with halos that keep rows of at least 14 um. Their pins face the
+logic that uses them. Signals use M1 to M7.
+
+Power grid
+----------
+
+The main grid is a mesh on M8 and M9, joined to the M1 and M2 rails by via
+stacks. Each SRAM's M4 supply pins are reached by M5 straps over that SRAM
+only, where M1 to M4 are blocked anyway. The static drop is judged with the
+grid fed at bump sites on a 50 um pitch for each net, each site being the M9
+points under a 20 um pad. Each SRAM counts its Liberty power under the
+workload plus 3 mW (``fakeram_256x128``) or 1.5 mW (``fakeregfile_128x64``),
+against 2% per rail.
+
+Budgets
+-------
+
+At 1,176 ps with 35 ps of setup uncertainty, about 60 ps of clock-to-output,
+about 30 ps of setup and a 5% late derate, a flop-to-flop path has about
+(1,176 - 35 - 60 - 30) / 1.05, or 1,000 ps, of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - inside the block
+   * - request input
+     - (1,176 - 530 - 35 - 30) / 1.05
+     - 553 ps
+   * - response output
+     - (1,176 - 590 - 35 - 60) / 1.05
+     - 468 ps
+   * - walker ports, each way
+     - (1,176 - 410 - 35 - 60) / 1.05
+     - 639 ps
+   * - TLB read stage
+     - SRAM 218 ps typical view plus 10% derate, compare 150, way select
+       100, wire up to 100
+     - about 590 ps
+
+Both crossbar ports must therefore be registered next to the west pins. The
+group-table cycle (tag broadcast to every entry of a bank, compare, allocate,
+write) is the path that grows with ``GROUPS``.
+
+The first estimate of the outline is about 7,000 um2 of cells and 7,020 um2 of
+macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /
+0.54 gives about 26,000 um2 of L, or a box near 195 x 155 um. The notch is
+then about 78 x 54 um and the north part of the L about 117 x 54 um.

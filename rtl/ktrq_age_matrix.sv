@@ -1,0 +1,100 @@
+module ktrq_age_matrix
+  import ktrq_pkg::*;
+#(
+  parameter int GROUPS = 32
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  input  logic [GROUPS-1:0]        wake,
+  input  logic [GROUPS-1:0]        retire,
+  input  logic [GROUPS-1:0][TIME_W-1:0] fill_time,
+  input  logic [TIME_W-1:0]        time_now,
+  input  logic [AGE_W-1:0]         age_limit,
+
+  output logic [GROUPS-1:0]        oldest,
+  output logic                     oldest_valid,
+  output logic                     woken_over_limit
+);
+
+  localparam int PAIRS = GROUPS * (GROUPS - 1) / 2;
+
+  // one bit per pair of groups row < column, set when row was woken first
+  function automatic int pair(input int row, input int column);
+    return row * GROUPS - row * (row + 1) / 2 + column - row - 1;
+  endfunction
+
+  logic [PAIRS-1:0]              older;
+  logic [GROUPS-1:0]             woken;
+  logic [GROUPS-1:0]             staying;
+  logic [GROUPS-1:0]             oldest_next;
+  logic [TIME_W-1:0]             oldest_fill_time;
+  logic [TIME_W-1:0]             age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      woken <= '0;
+    end else begin
+      woken <= (woken & ~retire) | wake;
+    end
+  end
+
+  // a woken group is younger than every other
+  for (genvar row = 0; row < GROUPS; row++) begin : gen_row
+    for (genvar column = row + 1; column < GROUPS; column++) begin : gen_column
+      always_ff @(posedge clk) begin
+        if (wake[row]) begin
+          older[pair(row, column)] <= 1'b0;
+        end else if (wake[column]) begin
+          older[pair(row, column)] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // oldest select, registered; a retiring group is left out at once and a
+  // new wake is seen one cycle later
+  assign staying = woken & ~retire;
+
+  always_comb begin
+    for (int row = 0; row < GROUPS; row++) begin
+      oldest_next[row] = staying[row];
+      for (int column = 0; column < GROUPS; column++) begin
+        if (column < row) begin
+          oldest_next[row] = oldest_next[row] && (!staying[column] || !older[pair(column, row)]);
+        end else if (column > row) begin
+          oldest_next[row] = oldest_next[row] && (!staying[column] || older[pair(row, column)]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest <= '0;
+      oldest_valid <= 1'b0;
+    end else begin
+      oldest <= oldest_next;
+      oldest_valid <= staying != '0;
+    end
+  end
+
+  // fill times are in wake order, so the oldest group is the only one to test
+  always_comb begin
+    oldest_fill_time = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      oldest_fill_time = oldest_fill_time | (fill_time[group] & {TIME_W{oldest[group]}});
+    end
+  end
+
+  assign age = time_now - oldest_fill_time;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      woken_over_limit <= 1'b0;
+    end else begin
+      woken_over_limit <= oldest_valid && age > TIME_W'(age_limit);
+    end
+  end
+
+endmodule

@@ -3,18 +3,19 @@ module ktrq_age_matrix
 #(
   parameter int GROUPS = 32
 ) (
-  input  logic                     clk,
-  input  logic                     reset,
+  input  logic                          clk,
+  input  logic                          reset,
 
-  input  logic [GROUPS-1:0]        wake,
-  input  logic [GROUPS-1:0]        retire,
+  input  logic [GROUPS-1:0]             wake,
+  input  logic [GROUPS-1:0]             start,
+  input  logic [GROUPS-1:0]             retire,
   input  logic [GROUPS-1:0][TIME_W-1:0] fill_time,
-  input  logic [TIME_W-1:0]        time_now,
-  input  logic [AGE_W-1:0]         age_limit,
+  input  logic [TIME_W-1:0]             time_now,
+  input  logic [AGE_W-1:0]              age_limit,
 
-  output logic [GROUPS-1:0]        oldest,
-  output logic                     oldest_valid,
-  output logic                     woken_over_limit
+  output logic [GROUPS-1:0]             oldest_ready,
+  output logic                          oldest_ready_valid,
+  output logic                          woken_over_limit
 );
 
   localparam int PAIRS = GROUPS * (GROUPS - 1) / 2;
@@ -24,24 +25,29 @@ module ktrq_age_matrix
     return row * GROUPS - row * (row + 1) / 2 + column - row - 1;
   endfunction
 
-  logic [PAIRS-1:0]              older;
-  logic [GROUPS-1:0]             woken;
-  logic [GROUPS-1:0]             staying;
-  logic [GROUPS-1:0]             oldest_next;
-  logic [TIME_W-1:0]             oldest_fill_time;
-  logic [TIME_W-1:0]             age;
+  logic [PAIRS-1:0]  older;
+  logic [GROUPS-1:0] woken;
+  logic [GROUPS-1:0] ready;
+  logic [GROUPS-1:0] draining;
+  logic [GROUPS-1:0] oldest_woken;
+  logic [TIME_W-1:0] oldest_fill_time;
+  logic [TIME_W-1:0] age;
 
+  // a group is woken from its fill until its last response is in the miss
+  // class, and ready until the drain takes it
   always_ff @(posedge clk) begin
     if (reset) begin
       woken <= '0;
+      ready <= '0;
     end else begin
       woken <= (woken & ~retire) | wake;
+      ready <= (ready & ~start) | wake;
     end
   end
 
   // a woken group is younger than every other
-  for (genvar row = 0; row < GROUPS; row++) begin : gen_row
-    for (genvar column = row + 1; column < GROUPS; column++) begin : gen_column
+  for (genvar row = 0; row < GROUPS; row++) begin : g_row
+    for (genvar column = row + 1; column < GROUPS; column++) begin : g_column
       always_ff @(posedge clk) begin
         if (wake[row]) begin
           older[pair(row, column)] <= 1'b0;
@@ -52,38 +58,31 @@ module ktrq_age_matrix
     end
   end
 
-  // oldest select, registered; a retiring group is left out at once and a
-  // new wake is seen one cycle later
-  assign staying = woken & ~retire;
-
+  // oldest ready group
   always_comb begin
     for (int row = 0; row < GROUPS; row++) begin
-      oldest_next[row] = staying[row];
+      oldest_ready[row] = ready[row];
       for (int column = 0; column < GROUPS; column++) begin
         if (column < row) begin
-          oldest_next[row] = oldest_next[row] && (!staying[column] || !older[pair(column, row)]);
+          oldest_ready[row] = oldest_ready[row] && (!ready[column] || !older[pair(column, row)]);
         end else if (column > row) begin
-          oldest_next[row] = oldest_next[row] && (!staying[column] || older[pair(row, column)]);
+          oldest_ready[row] = oldest_ready[row] && (!ready[column] || older[pair(row, column)]);
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      oldest <= '0;
-      oldest_valid <= 1'b0;
-    end else begin
-      oldest <= oldest_next;
-      oldest_valid <= staying != '0;
-    end
-  end
+  assign oldest_ready_valid = ready != '0;
 
-  // fill times are in wake order, so the oldest group is the only one to test
+  // the group being drained is older than every ready group, and fill times
+  // follow wake order, so only the oldest woken group is tested
+  assign draining = woken & ~ready;
+  assign oldest_woken = draining != '0 ? draining : oldest_ready;
+
   always_comb begin
     oldest_fill_time = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      oldest_fill_time = oldest_fill_time | (fill_time[group] & {TIME_W{oldest[group]}});
+      oldest_fill_time = oldest_fill_time | (fill_time[group] & {TIME_W{oldest_woken[group]}});
     end
   end
 
@@ -93,7 +92,7 @@ module ktrq_age_matrix
     if (reset) begin
       woken_over_limit <= 1'b0;
     end else begin
-      woken_over_limit <= oldest_valid && age > TIME_W'(age_limit);
+      woken_over_limit <= woken != '0 && age > TIME_W'(age_limit);
     end
   end
 

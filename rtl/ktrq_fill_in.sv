@@ -43,7 +43,7 @@ module ktrq_fill_in
   assign fill_taken = fill_valid && fill_ready;
 
   // fill register
-  ktrq_clock_gate fill_gate (
+  ktrq_clock_gate u_fill_gate (
     .clk         (clk),
     .enable      (fill_taken),
     .test_enable (scan_en),
@@ -96,7 +96,7 @@ module ktrq_fill_in
   // the head loads from the push when it is empty or emptying, else from the second entry
   assign head_load = refill_pop || (refill_push && !refill_valid);
 
-  ktrq_clock_gate head_gate (
+  ktrq_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
@@ -111,7 +111,7 @@ module ktrq_fill_in
     end
   end
 
-  ktrq_clock_gate second_gate (
+  ktrq_clock_gate u_second_gate (
     .clk         (clk),
     .enable      (refill_push),
     .test_enable (scan_en),

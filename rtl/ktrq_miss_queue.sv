@@ -14,6 +14,8 @@ module ktrq_miss_queue
   output logic [BANK_W-1:0]      head_bank,
   input  logic                   head_pop,
   input  logic                   head_hold,
+  input  logic                   head_requeue,
+  output logic [4:0]             count_next,
 
   output logic [BANKS-1:0]       held_valid,
   output miss_t [BANKS-1:0]      held,
@@ -22,7 +24,9 @@ module ktrq_miss_queue
   output logic                   queue_empty
 );
 
-  // the head sits in its own register, the rest in a ring behind it
+  // the head sits in its own register and the rest in a ring behind it. the
+  // ring has an even size, so the two slots written in one cycle (a requeued
+  // head and a new miss) never share a parity and each parity needs one bus.
   localparam int RING = MISS_DEPTH - 1;
   localparam int POINTER_W = $clog2(RING);
 
@@ -36,24 +40,32 @@ module ktrq_miss_queue
   slot_t                 head_slot;
   logic [POINTER_W-1:0]  read_pointer;
   logic [POINTER_W-1:0]  write_pointer;
+  logic [POINTER_W-1:0]  second_pointer;
   logic [POINTER_W:0]    ring_count;
   logic                  ring_empty;
   logic                  head_leaves;
   logic                  head_load;
-  logic                  head_from_ring;
-  logic                  ring_push;
+  logic                  requeue_to_ring;
+  logic                  incoming_to_head;
+  logic                  incoming_to_ring;
   logic                  ring_pop;
+  logic [1:0]            ring_writes;
+  slot_t                 first_write;
+  slot_t [1:0]           parity_bus;
   logic                  head_clock;
   logic [RING-1:0]       ring_clock;
 
   assign incoming = '{miss: miss, bank: bank_of(miss.lookup.page)};
 
+  // a requeued head with nothing behind it stays where it is
   assign ring_empty = ring_count == '0;
-  assign head_leaves = head_pop || head_hold;
+  assign head_leaves = head_pop || head_hold || (head_requeue && !ring_empty);
   assign head_load = !head_valid || head_leaves;
-  assign head_from_ring = !ring_empty;
   assign ring_pop = head_load && !ring_empty;
-  assign ring_push = miss_valid && !(head_load && ring_empty);
+  assign requeue_to_ring = head_requeue && !ring_empty;
+  assign incoming_to_head = miss_valid && head_load && ring_empty;
+  assign incoming_to_ring = miss_valid && !incoming_to_head;
+  assign ring_writes = 2'(requeue_to_ring) + 2'(incoming_to_ring);
 
   // head register
   always_ff @(posedge clk) begin
@@ -64,7 +76,7 @@ module ktrq_miss_queue
     end
   end
 
-  ktrq_clock_gate head_gate (
+  ktrq_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
@@ -72,20 +84,22 @@ module ktrq_miss_queue
   );
 
   always_ff @(posedge head_clock) begin
-    if (head_from_ring) begin
-      head_slot <= ring[read_pointer];
-    end else begin
+    if (ring_empty) begin
       head_slot <= incoming;
+    end else begin
+      head_slot <= ring[read_pointer];
     end
   end
 
   assign head = head_slot.miss;
   assign head_bank = head_slot.bank;
 
-  // ring
+  // ring pointers
   function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
     return pointer == POINTER_W'(RING - 1) ? '0 : pointer + 1'b1;
   endfunction
+
+  assign second_pointer = advance(write_pointer);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,35 +110,56 @@ module ktrq_miss_queue
       if (ring_pop) begin
         read_pointer <= advance(read_pointer);
       end
-      if (ring_push) begin
-        write_pointer <= advance(write_pointer);
+      if (ring_writes == 2'd1) begin
+        write_pointer <= second_pointer;
+      end else if (ring_writes == 2'd2) begin
+        write_pointer <= advance(second_pointer);
       end
-      ring_count <= ring_count + (POINTER_W + 1)'(ring_push) - (POINTER_W + 1)'(ring_pop);
+      ring_count <= ring_count + (POINTER_W + 1)'(ring_writes) - (POINTER_W + 1)'(ring_pop);
     end
   end
 
-  for (genvar slot = 0; slot < RING; slot++) begin : gen_ring
+  // ring writes: the requeued head first, then the new miss
+  assign first_write = requeue_to_ring ? head_slot : incoming;
+
+  always_comb begin
+    if (write_pointer[0]) begin
+      parity_bus[1] = first_write;
+      parity_bus[0] = incoming;
+    end else begin
+      parity_bus[0] = first_write;
+      parity_bus[1] = incoming;
+    end
+  end
+
+  for (genvar slot = 0; slot < RING; slot++) begin : g_ring
+    logic  first_here;
+    logic  second_here;
     slot_t stored;
 
-    ktrq_clock_gate ring_gate (
+    assign first_here = ring_writes != '0 && write_pointer == POINTER_W'(slot);
+    assign second_here = ring_writes == 2'd2 && second_pointer == POINTER_W'(slot);
+
+    ktrq_clock_gate u_ring_gate (
       .clk         (clk),
-      .enable      (ring_push && write_pointer == POINTER_W'(slot)),
+      .enable      (first_here || second_here),
       .test_enable (scan_en),
       .gated_clock (ring_clock[slot])
     );
 
     always_ff @(posedge ring_clock[slot]) begin
-      stored <= incoming;
+      stored <= parity_bus[slot % 2];
     end
 
     assign ring[slot] = stored;
   end
 
   assign miss_queue_free = 5'(MISS_DEPTH) - 5'(ring_count) - 5'(head_valid);
+  assign count_next = 5'(ring_count) + 5'(head_valid) + 5'(miss_valid) - 5'(head_pop || head_hold);
   assign queue_empty = !head_valid;
 
   // held slots, one per bank
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_held
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_held
     logic  hold_here;
     logic  held_clock;
     miss_t held_miss;
@@ -139,7 +174,7 @@ module ktrq_miss_queue
       end
     end
 
-    ktrq_clock_gate held_gate (
+    ktrq_clock_gate u_held_gate (
       .clk         (clk),
       .enable      (hold_here),
       .test_enable (scan_en),

@@ -100,7 +100,7 @@ module ktrq_pending_buffer
     end
   end
 
-  ktrq_clock_gate write_stage_gate (
+  ktrq_clock_gate u_write_stage_gate (
     .clk         (clk),
     .enable      (append),
     .test_enable (scan_en),
@@ -124,26 +124,26 @@ module ktrq_pending_buffer
 
   assign payload_word = 128'(write_lookup);
 
-  for (genvar pair = 0; pair < 2; pair++) begin : gen_payload
+  for (genvar pair = 0; pair < 2; pair++) begin : g_payload
     assign payload_write[pair] = write_valid && write_entry[PENDING_W-1] == pair[0];
     assign payload_read[pair] = read_valid && read_entry[PENDING_W-1] == pair[0];
 
-    ktrq_clock_gate write_gate (
+    ktrq_clock_gate u_write_gate (
       .clk         (clk),
       .enable      (payload_write[pair]),
       .test_enable (scan_en),
       .gated_clock (payload_write_clock[pair])
     );
 
-    ktrq_clock_gate read_gate (
+    ktrq_clock_gate u_read_gate (
       .clk         (clk),
       .enable      (payload_read[pair]),
       .test_enable (scan_en),
       .gated_clock (payload_read_clock[pair])
     );
 
-    for (genvar half = 0; half < 2; half++) begin : gen_half
-      fakeregfile_128x64 payload_ram (
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      fakeregfile_128x64 u_payload_ram (
         .rclk      (payload_read_clock[pair]),
         .wclk      (payload_write_clock[pair]),
         .ren_in    (payload_read[pair]),
@@ -168,21 +168,21 @@ module ktrq_pending_buffer
   assign link_word = {2{24'b0, write_entry}};
   assign link_mask = link_tail[0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
 
-  ktrq_clock_gate link_write_gate (
+  ktrq_clock_gate u_link_write_gate (
     .clk         (clk),
     .enable      (link_valid),
     .test_enable (scan_en),
     .gated_clock (link_write_clock)
   );
 
-  ktrq_clock_gate link_read_gate (
+  ktrq_clock_gate u_link_read_gate (
     .clk         (clk),
     .enable      (read_valid),
     .test_enable (scan_en),
     .gated_clock (link_read_clock)
   );
 
-  fakeregfile_128x64 link_ram (
+  fakeregfile_128x64 u_link_ram (
     .rclk      (link_read_clock),
     .wclk      (link_write_clock),
     .ren_in    (read_valid),
@@ -194,15 +194,30 @@ module ktrq_pending_buffer
     .rdata_out (link_out)
   );
 
-  // read select
+  // read select. a link read at the edge that writes it takes the new link
+  // from the write stage, because the register file returns the old word.
+  logic                 link_bypass;
+  logic [PENDING_W-1:0] bypass_link;
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
       read_pair <= read_entry[PENDING_W-1];
       read_half <= read_entry[0];
+      link_bypass <= link_valid && link_tail == read_entry;
+      bypass_link <= write_entry;
     end
   end
 
   assign read_lookup = lookup_t'(payload_out[read_pair][$bits(lookup_t)-1:0]);
-  assign read_link = read_half ? link_out[32 +: PENDING_W] : link_out[0 +: PENDING_W];
+
+  always_comb begin
+    if (link_bypass) begin
+      read_link = bypass_link;
+    end else if (read_half) begin
+      read_link = link_out[32 +: PENDING_W];
+    end else begin
+      read_link = link_out[0 +: PENDING_W];
+    end
+  end
 
 endmodule

@@ -24,7 +24,7 @@ package ktrq_pkg;
   localparam int PENDING_W = 8;
   localparam int HIT_SLOTS = 8;
   localparam int MISS_SLOTS = 8;
-  localparam int MISS_DEPTH = 16;
+  localparam int MISS_DEPTH = 15;
   localparam int SEQ_W = 6;
   localparam int TIME_W = 16;
   localparam int AGE_W = 12;

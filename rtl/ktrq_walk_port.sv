@@ -51,7 +51,7 @@ module ktrq_walk_port
     walk_valid <= rst_n && walk_send;
   end
 
-  ktrq_clock_gate data_gate (
+  ktrq_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (walk_send),
     .test_enable (scan_en),

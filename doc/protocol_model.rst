@@ -1,0 +1,259 @@
+Protocol model
+==============
+
+The merge, fill, wake, drain and free rules of the miss path are checked with
+two Murphi models before the group-table and drain RTL is written. Both are
+run by ``make model`` with rumur. The message model (``model/messages.m``)
+treats each transfer as one atomic step and checks the protocol between the
+requester, the block and the walker. The pipeline model (``model/pipeline.m``)
+advances every table of the miss path by one clock edge per step, and the
+rules it states are the cycle-level rules of ``ktrq_group_table``,
+``ktrq_miss_queue``, ``ktrq_pending_buffer`` and ``ktrq_drain``.
+
+Contents
+--------
+
+Message model
+   Requests with page and tag, a TLB of one set and two ways (refill way from
+   the miss's own read: an invalid way, else round robin), the miss queue, one
+   held slot per bank, the group table with states FREE, WAIT, WALK, READY,
+   DRAIN and DONE, pending entries and their lists, the walk port with credits
+   and ``walk_enable``, the walker's slots, the fill port, the refill queue,
+   the hit and miss classes, and one reset of the block at any point. A
+   message that the receiving state does not expect stops the check: a fill
+   that matches no walking group, a walk without a free walker slot, a credit
+   beyond the walker's slots, a response for a tag that is not outstanding.
+
+Pipeline model
+   The decode stage (SRAM read sampled at its end), the read stage with the
+   hit or miss split and the refill-way choice, the miss queue, the held slots,
+   the group-table compare of one miss per cycle, the pending free map with its
+   next-free index, the payload and link words, the fill compare, the walk
+   register, the refill queue and TLB write, the drain with its read register,
+   the miss class, the hit class and the output register. ``req_ready`` is
+   judged on the counts at the start of the cycle, as the registered output
+   is. Every step reads the state at the start of the cycle and writes the
+   state after the edge, so a value written at an edge is seen one cycle later
+   and a read sampled at the same edge as a write returns the old word.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - message model
+     - pipeline model
+   * - pages (page 2 in bank 1, pages 0 and 1 in bank 0)
+     - 3
+     - 3
+   * - requester tags
+     - 3
+     - 4
+   * - groups, banks (one entry per bank, which is its reserved entry)
+     - 2, 2
+     - 2, 2
+   * - pending entries
+     - 4
+     - 4
+   * - TLB sets, ways
+     - 1, 2
+     - 1, 2
+   * - walker slots (credits)
+     - 1
+     - 1
+   * - miss queue, hit class, miss class, refill queue
+     - 2, 1, 1, 2
+     - 3, 2, 2, 2
+   * - fill versions per page
+     - 2
+     - 2
+
+Two pages in one bank are needed for the held slot, and four tags are needed
+for a lookup that read the TLB before a refill to reach the group table after
+that group has drained. With three tags the pipeline model cannot build that
+case and passes even with the DONE rule removed.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - at most one group per page, in every state other than FREE; every
+       used pending entry is on exactly one list, each list holds exactly its
+       count of used entries of its own page and ends at its tail, and no entry
+       leaks; the TLB never holds one page twice; no group waits for or walks a
+       page that the TLB holds; credits plus busy walker slots equal the slots
+   * - data
+     - every response carries its own tag and its own page; a hit, late hit or
+       drained response carries the translation of its page's latest fill
+   * - order
+     - walks leave oldest allocation first, the drain takes the oldest woken
+       group, and it reads a group's entries in append order (a wrong link
+       read reaches a free or foreign entry and fails the data check)
+   * - deadlock
+     - no reachable state without progress (rumur stuttering check), and from
+       every reachable state a state with no request outstanding can be reached
+       (rumur ``liveness``)
+
+Cycle rules of the miss path
+----------------------------
+
+Cycles are counted from the cycle in which the miss is in the read stage
+(R). The group-table compare of a miss is cycle C, the cycle in which a fill
+is in the fill register is F, and n is the number of entries of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - miss written into the miss queue with its refill way
+     - end of R
+   * - earliest compare of that miss (queue empty)
+     - R+1
+   * - merge or allocation: payload, group tail, count and the link word of
+       the old tail written
+     - end of C
+   * - the next miss compared sees the new tail
+     - C+1
+   * - late hit written into the miss class (needs a free slot, else the
+       miss waits at the head)
+     - end of C
+   * - walk register loaded for a group allocated in C
+     - end of C+1 at the earliest
+   * - fill compare, group to READY, translation stored, refill queued
+     - end of F
+   * - a merge in the same cycle F is appended before the fill
+     - end of F
+   * - refill write with an empty refill queue (lookup in decode holds)
+     - end of F+1
+   * - earliest drain read of the head (group to DRAIN)
+     - address sampled at end of F+1
+   * - response k of the group in the miss class, its entry freed, next
+       address taken from the link read out in the same cycle
+     - end of F+1+k
+   * - group to DONE, with its last response in the miss class
+     - end of F+1+n
+   * - group freed, if its refill is written and no older miss is left
+     - end of F+2+n at the earliest
+   * - a held miss allocates the freed entry
+     - end of F+3+n at the earliest
+
+The link word written at the end of C is read by a drain read sampled at the
+end of F+1 or later, and C is at most F, so the link RAM needs no bypass. A
+write and a read of one link word sampled at the same edge never occur.
+
+Decisions
+---------
+
+The plan left the following open. Each is the rule both models check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - question
+     - rule
+   * - miss that needs a held slot that is taken
+     - It is requeued at the tail of the miss queue in its compare cycle
+       instead of waiting at the head. Waiting at the head deadlocks (see
+       below). The queue then takes up to two writes in a cycle, the requeued
+       miss first, and its occupancy does not change.
+   * - which lookups keep a DONE group
+     - Every write into the miss queue, from the read stage or a requeue, takes
+       the next value of a 6-bit write sequence, and every miss leaving the
+       compare (merge, allocation, late hit, held slot or requeue) advances a
+       6-bit pass sequence. A refill write at an edge stores the write
+       sequence after that edge in its group. A DONE group is freed when its
+       refill is written and the pass sequence has reached the stored value
+       (modulo 64, with at most 16 misses queued). A requeued miss counts as a
+       new lookup, because it has just compared and found no group of its
+       page, so no refill of its page can have happened since its read. A miss
+       in the held slot has passed.
+   * - held miss against the head in one cycle
+     - One allocation per cycle, and the held miss wins it. The head may still
+       merge, late hit, hold or requeue in that cycle only if it needs no
+       pending entry, because the free map offers one next-free index a cycle.
+   * - late hit against the drain for the last miss-class slot
+     - The drain issues a read in cycle N only if the miss class, counting the
+       response it lands in N and a late hit written in N, still has a free
+       slot. A late hit is written only if a slot is free after the drain's
+       landing response. The output pop of the cycle is not counted.
+   * - drain start
+     - A new group can start in the cycle the previous group's last response
+       lands. With two READY groups the oldest woken goes first.
+   * - walk credits
+     - A credit returned with a fill can be used from the next cycle on.
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failing run
+     - fix
+   * - ``tests/cases/model_held_requeue.txt``
+     - Bank full with a DONE group, a miss in the held slot, and a second miss
+       of that bank at the head of the miss queue that read the TLB before the
+       group's refill. The group waits for that miss, the miss waits for the
+       held slot, and the held miss waits for the group's entry. Found by both
+       models as a deadlock.
+     - requeue at the tail (Decisions)
+   * - ``tests/cases/model_done_stale_lookup.txt``
+     - With the DONE group freed as soon as its refill is written, a lookup
+       that read the TLB before the refill waits at the head for a miss-class
+       slot, meets no group, and allocates a second group for a page the TLB
+       holds. Found by the pipeline model at four tags.
+     - the sequence rule keeps the group until that lookup has passed
+
+Results
+-------
+
+``make model`` runs each verifier on two threads pinned to the cores in
+``MODEL_CPUS`` and fails on any error, deadlock, liveness failure, or a run
+longer than 300 s. The pipeline model fails within seconds if the requeue,
+the DONE rule or the late entry free is taken out: a deadlock, an allocation
+for a page the TLB holds, and a free entry left on a list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+   * - message model
+     - 1,624,759
+     - 9,332,867
+     - 124 s
+   * - pipeline model
+     - 380,611
+     - 3,472,336
+     - 53 s
+
+Not modelled
+------------
+
+The models leave out the following, each covered by the testbench instead.
+
+* Invalidate packets and the clear sweep after them. The reset clear is in
+  the message model only, as one atomic step taken once the walker has
+  dropped its walks, which assumes the walker sees ``walk_enable`` low within
+  the 256-cycle clear.
+* The age limit. The pipeline model gives hits strict priority and the
+  message model lets either class go first, so the bound on a miss
+  response's wait is not checked.
+* Faulting fills. They take the same path with the TLB write suppressed.
+* More than one TLB set, walker slot or group per bank, the ASID, the
+  configuration packets, and the accept register in front of decode, which
+  only adds a cycle of latency.
+* Two walks in flight. Both models have one walker slot, so two fills never
+  race and the age order of two woken groups is only reached through the
+  refill queue and drain timing.

@@ -119,9 +119,17 @@ holds ready, writes the payload and appends the entry to the group's list.
 A miss whose bank is full and that matches no group moves to the bank's held
 slot, and the queue goes on, so misses to other banks pass it. When an entry
 of that bank frees, the held miss takes it before any newer miss can. A
-second miss to a bank whose held slot is taken waits at the head of the
-queue. The group table allocates at most one entry a cycle, and the held miss
-wins it.
+second miss to a bank whose held slot is taken is written back at the tail of
+the miss queue in its compare cycle and compared again later. The group table
+allocates at most one entry a cycle, and the held miss wins it.
+
+The plan had the second miss wait at the head of the queue. The pipeline
+model found that this deadlocks against the DONE rule below: a bank full of
+DONE groups waits for a miss that read the TLB before their refills, that
+miss waits at the head for the held slot, and the held miss waits for an
+entry of the bank to free. Requeueing the blocked miss removes the cycle,
+since the miss has then passed the group table and found no group of its
+page.
 
 Each waiting group sends one walk when a credit is free, oldest allocation
 first. A fill is compared with every entry of its bank. The matching group
@@ -136,7 +144,13 @@ slot in the arbiter's miss class, and frees an entry once its response is in
 that slot. A drained group stays allocated and answers late hits until every
 lookup that read the TLB before its refill write has passed the group table.
 Only then is it freed, so a lookup that read the set before the refill write
-always meets the group, and the TLB never holds one page twice.
+always meets the group, and the TLB never holds one page twice. The rule is
+kept by sequence numbers: every write into the miss queue, from the lookup
+pipeline or a requeue, takes the next write number, and every miss that
+leaves the compare (merge, allocation, late hit, hold or requeue) advances a
+pass number. A group records the write number once every lookup that read
+the TLB before its refill write has entered the miss queue, and is freed when
+the pass number reaches it. A miss in a held slot counts as passed.
 
 Responses
 ---------

@@ -137,6 +137,55 @@ named by their plusargs (``test=reset`` is the run ``+test=reset``).
        rails and the straps.
      - sign-off ``grid`` and ``macros`` (every supply pin reaches the grid)
 
+The pipeline model changed the plan in two places (a miss blocked on a taken
+held slot is requeued, and DONE groups are freed by sequence numbers). The
+change was reviewed again in the same way, and gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A DONE group is freed one lookup too early. A lookup that read the set
+       one edge before the refill write is still in the result register when
+       the group records the write number, so it is not counted, waits at
+       the head for a miss-class slot, then allocates a second group and walks
+       a page that the TLB holds.
+     - high
+     - The group records the write number one edge after its refill write,
+       when every lookup that read before it is in the miss queue.
+     - ``test=model`` (late-hit race with a full miss class), ``test=random``
+       (no second walk while one is outstanding)
+   * - DR-15
+     - The 6-bit pass compare aliases. A group of 100 requests records its
+       number at the refill and reaches DONE 100 cycles later, by which time
+       the pass number has wrapped, so the group never frees and a following
+       invalidate hangs.
+     - high
+     - A passed flag per group, set in the cycle the pass number equals the
+       recorded one.
+     - ``test=invalidate`` and ``test=random`` (long groups, then an
+       invalidate that must complete)
+   * - DR-16
+     - The invalidate starts while a miss sits in a held slot, which then
+       allocates a group during the sweep.
+     - medium
+     - The invalidate also waits for the miss queue and every held slot to be
+       empty.
+     - ``test=invalidate`` with ``test=bank`` traffic before it
+   * - DR-17
+     - A faulting fill makes no refill write, so read literally its group is
+       never freed, and eight faults in one bank stop that bank.
+     - low
+     - A faulting fill records the write number at the cycle its refill is
+       taken without a write.
+     - ``test=fills`` (repeated faults to one bank)
+
 Checked and holding: the TLB read stage at about 0.6 to 0.76 ns, the group
 table cycle at 0.8 to 0.9 ns for 32 to 48 groups, port budgets with registers
 at the pins, pin counts on each edge, the fit of all nine SRAMs, the SLVT

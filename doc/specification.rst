@@ -149,8 +149,14 @@ kept by sequence numbers: every write into the miss queue, from the lookup
 pipeline or a requeue, takes the next write number, and every miss that
 leaves the compare (merge, allocation, late hit, hold or requeue) advances a
 pass number. A group records the write number once every lookup that read
-the TLB before its refill write has entered the miss queue, and is freed when
-the pass number reaches it. A miss in a held slot counts as passed.
+the TLB before its refill write has entered the miss queue, which is one edge
+after the refill write because of the result register between the read stage
+and the miss queue. A faulting fill records it in the same way at the cycle in
+which its refill is taken without a write. From then on the group sets its own
+passed flag in the cycle the pass number equals the recorded one, since the
+pass number advances by at most one a cycle, and the group is freed once it is
+DONE and the flag is set. A miss in a held slot counts as passed. An
+invalidate waits for the miss queue and every held slot to be empty as well.
 
 Responses
 ---------

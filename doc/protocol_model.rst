@@ -26,13 +26,16 @@ Message model
 
 Pipeline model
    The decode stage (SRAM read sampled at its end), the read stage with the
-   hit or miss split and the refill-way choice, the miss queue, the held slots,
+   hit or miss decision and the refill-way choice, the result register that
+   every lookup passes before the hit class or the miss queue, the miss
+   queue, the held slots,
    the group-table compare of one miss per cycle, the pending free map with its
    next-free index, the payload and link words, the fill compare, the walk
    register, the refill queue and TLB write, the drain with its read register,
-   the miss class, the hit class and the output register. ``req_ready`` is
-   judged on the counts at the start of the cycle, as the registered output
-   is. Every step reads the state at the start of the cycle and writes the
+   the miss class, the hit class and the output register, and the write
+   and pass numbers with the recorded number and passed flag of each group.
+   ``req_ready`` is judged on the counts at the start of the cycle, as the
+   registered output is, and counts the three stages in flight. Every step reads the state at the start of the cycle and writes the
    state after the edge, so a value written at an edge is seen one cycle later
    and a read sampled at the same edge as a write returns the old word.
 
@@ -69,11 +72,21 @@ Sizes
    * - fill versions per page
      - 2
      - 2
+   * - sequence numbers (write, pass, recorded)
+     - none
+     - 2 bits
 
 Two pages in one bank are needed for the held slot, and four tags are needed
 for a lookup that read the TLB before a refill to reach the group table after
 that group has drained. With three tags the pipeline model cannot build that
-case and passes even with the DONE rule removed.
+case and passes its safety checks even with the write number recorded at the
+refill write itself.
+
+The 2-bit numbers are the narrowest that exceed the 3-entry miss queue, so
+the pass number wraps within a few misses. The model keeps each group's
+recorded number as its distance from the pass number, modulo 4, instead of
+the two free-running counters. Only the difference is ever compared, so the
+behaviour is the same and the states are fewer.
 
 Properties
 ----------
@@ -105,18 +118,22 @@ Cycle rules of the miss path
 ----------------------------
 
 Cycles are counted from the cycle in which the miss is in the read stage
-(R). The group-table compare of a miss is cycle C, the cycle in which a fill
-is in the fill register is F, and n is the number of entries of the group.
+(R), whose TLB read was sampled at the edge that starts it. The group-table
+compare of a miss is cycle C, the cycle in which a fill is in the fill
+register is F, and n is the number of entries of the group. A hit passes the
+result register in the same way and enters the hit class at the end of R+1.
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - cycle
-   * - miss written into the miss queue with its refill way
+   * - lookup result, with its refill way, in the result register
      - end of R
+   * - miss written into the miss queue, taking the next write number
+     - end of R+1
    * - earliest compare of that miss (queue empty)
-     - R+1
+     - R+2
    * - merge or allocation: payload, group tail, count and the link word of
        the old tail written
      - end of C
@@ -124,6 +141,8 @@ is in the fill register is F, and n is the number of entries of the group.
      - C+1
    * - late hit written into the miss class (needs a free slot, else the
        miss waits at the head)
+     - end of C
+   * - the pass number advances for the miss leaving the compare
      - end of C
    * - walk register loaded for a group allocated in C
      - end of C+1 at the earliest
@@ -133,6 +152,11 @@ is in the fill register is F, and n is the number of entries of the group.
      - end of F
    * - refill write with an empty refill queue (lookup in decode holds)
      - end of F+1
+   * - write number recorded in the group, one edge after the refill write
+     - end of F+2
+   * - passed flag set, in the first cycle that starts with the pass number
+       equal to the recorded one
+     - end of F+3 at the earliest
    * - earliest drain read of the head (group to DRAIN)
      - address sampled at end of F+1
    * - response k of the group in the miss class, its entry freed, next
@@ -140,10 +164,16 @@ is in the fill register is F, and n is the number of entries of the group.
      - end of F+1+k
    * - group to DONE, with its last response in the miss class
      - end of F+1+n
-   * - group freed, if its refill is written and no older miss is left
-     - end of F+2+n at the earliest
+   * - group freed, in the cycle after it is DONE with its flag set
+     - end of F+2+n, or of F+4 for one entry, at the earliest
    * - a held miss allocates the freed entry
-     - end of F+3+n at the earliest
+     - one cycle after the free
+
+A lookup whose read is sampled at the edge of the refill write is held in
+decode, because the refill takes the port. The last lookup that read the old
+word was therefore sampled one edge earlier and is in the result register
+when the refill is written. It enters the miss queue at the next edge, which
+is why the number is recorded then and not at the write.
 
 The link word written at the end of C is read by a drain read sampled at the
 end of F+1 or later, and C is at most F, so the link RAM needs no bypass. A
@@ -165,16 +195,25 @@ The plan left the following open. Each is the rule both models check.
        below). The queue then takes up to two writes in a cycle, the requeued
        miss first, and its occupancy does not change.
    * - which lookups keep a DONE group
-     - Every write into the miss queue, from the read stage or a requeue, takes
-       the next value of a 6-bit write sequence, and every miss leaving the
-       compare (merge, allocation, late hit, held slot or requeue) advances a
-       6-bit pass sequence. A refill write at an edge stores the write
-       sequence after that edge in its group. A DONE group is freed when its
-       refill is written and the pass sequence has reached the stored value
-       (modulo 64, with at most 16 misses queued). A requeued miss counts as a
-       new lookup, because it has just compared and found no group of its
-       page, so no refill of its page can have happened since its read. A miss
-       in the held slot has passed.
+     - Every write into the miss queue, from the result register or a
+       requeue, takes the next write number, and every miss leaving the
+       compare (merge, allocation, late hit, held slot or requeue) advances
+       the pass number by one. One edge after its refill write the group
+       records the write number after that edge, which counts the lookup in
+       the result register. From the next cycle on, the group sets its passed
+       flag in the cycle that starts with the pass number equal to the
+       recorded one. A DONE group with the flag set is freed at the next
+       edge. A requeued miss counts as a new lookup, because it has just
+       compared and found no group of its page, so no refill of its page can
+       have happened since its read. A miss in the held slot has passed.
+   * - width of the numbers
+     - The recorded number is never more than the miss-queue depth ahead of
+       the pass number, and the pass number moves by at most one a cycle, so
+       it meets the recorded number once. A width of w bits is enough while
+       2^w is larger than the miss-queue depth (2 bits for the model's 3
+       entries). The flag is needed because
+       the pass number goes on past the recorded one while the group drains,
+       and an equality test made only when the group is DONE misses it.
    * - held miss against the head in one cycle
      - One allocation per cycle, and the held miss wins it. The head may still
        merge, late hit, hold or requeue in that cycle only if it needs no
@@ -212,15 +251,37 @@ Counterexamples
        slot, meets no group, and allocates a second group for a page the TLB
        holds. Found by the pipeline model at four tags.
      - the sequence rule keeps the group until that lookup has passed
+   * - ``tests/cases/model_early_free.txt``
+     - With the write number recorded at the refill write itself, a lookup
+       whose read was sampled one edge before that write is still in the
+       result register and is not counted. The group drains, sets its flag
+       and is freed while the lookup waits at the head for a miss-class slot,
+       and the lookup then allocates a second group for a page the TLB holds
+       (assertion ``allocation for a page the TLB holds``, 19 steps, found in
+       about 1 s).
+     - record the number one edge after the refill write
 
 Results
 -------
 
 ``make model`` runs each verifier on two threads pinned to the cores in
 ``MODEL_CPUS`` and fails on any error, deadlock, liveness failure, or a run
-longer than 300 s. The pipeline model fails within seconds if the requeue,
-the DONE rule or the late entry free is taken out: a deadlock, an allocation
-for a page the TLB holds, and a free entry left on a list.
+longer than 300 s. With the write number recorded at the refill write
+instead of one edge later, the pipeline model fails in about 1 s
+(``model_early_free``). Taking out the requeue, the DONE rule or the late
+entry free gave a deadlock, an allocation for a page the TLB holds and a free
+entry left on a list within seconds. Those three were run before the result
+register was added and have not been repeated since.
+
+The old free rule of DR-15, an equality test of the pass number made only
+when the group is DONE, was not shown to fail. It needs the drain held up by a
+full miss class while another miss passes, which takes four tags, and then a
+stop of acceptance so that no later miss brings the pass number round again.
+A model with that stop (acceptance stopped, then a one-step TLB sweep once
+the miss path is empty, checked by a liveness property) passed at three tags
+in 126 s with 1,104,628 states, and at four tags it was still exploring at
+300 s with over 11 million states. The passed flag rule is checked at four
+tags with wrap, since the 2-bit numbers wrap every four misses.
 
 .. list-table::
    :header-rows: 1
@@ -232,25 +293,32 @@ for a page the TLB holds, and a free entry left on a list.
    * - message model
      - 1,624,759
      - 9,332,867
-     - 124 s
+     - 119 s
    * - pipeline model
-     - 380,611
-     - 3,472,336
-     - 53 s
+     - 743,805
+     - 6,578,712
+     - 122 s
 
 Not modelled
 ------------
 
 The models leave out the following, each covered by the testbench instead.
 
-* Invalidate packets and the clear sweep after them. The reset clear is in
-  the message model only, as one atomic step taken once the walker has
-  dropped its walks, which assumes the walker sees ``walk_enable`` low within
-  the 256-cycle clear.
+* Invalidate packets and the clear sweep after them, including the wait for
+  an empty miss queue and held slots (DR-16). The reset clear is in the
+  message model only, as one atomic step taken once the walker has dropped
+  its walks, which assumes the walker sees ``walk_enable`` low within the
+  256-cycle clear. The stop and sweep described under Results were left out
+  of the pipeline model because they multiply its states about fifteen times.
 * The age limit. The pipeline model gives hits strict priority and the
   message model lets either class go first, so the bound on a miss
   response's wait is not checked.
-* Faulting fills. They take the same path with the TLB write suppressed.
+* Faulting fills (DR-17). Their refill is taken from the refill queue
+  without a write, leaves the TLB port to the lookup, and the group records
+  the write number one edge later in the same way as after a write. A
+  version with faulting fills ran past 300 s together with the stop and
+  sweep, and was not run without them, so the fault path
+  is not checked.
 * More than one TLB set, walker slot or group per bank, the ASID, the
   configuration packets, and the accept register in front of decode, which
   only adds a cycle of latency.

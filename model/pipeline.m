@@ -10,6 +10,7 @@ const
   MISS_CLASS: 2;
   REFILL_DEPTH: 2;
   VERSIONS: 2;
+  SEQ: 4;
 
 type
   page_t: 0..PAGES-1;
@@ -18,6 +19,7 @@ type
   entry_t: 0..PENDING-1;
   way_t: 0..WAYS-1;
   version_t: 0..VERSIONS-1;
+  distance_t: 0..SEQ-1;
   count_t: 0..PENDING;
   group_state_t: enum { FREE, WAIT, WALK, READY, DRAIN, DONE };
 
@@ -55,8 +57,12 @@ type
     head: entry_t;
     tail: entry_t;
     count: count_t;
-    refilled: boolean;
-    stale: 0..MISS_DEPTH;
+    record_due: boolean;
+    recorded: boolean;
+    -- the recorded write number less the pass number, modulo SEQ; the two
+    -- free-running counters themselves would only multiply the states
+    distance: distance_t;
+    passed: boolean;
   end;
 
   pending_entry_t: record
@@ -92,6 +98,7 @@ var
   asked: array [tag_t] of page_t;
   stage_d: stage_t;
   stage_r: stage_t;
+  stage_s: stage_t;
   tlb: array [way_t] of way_entry_t;
   round_robin: way_t;
   miss_queue: array [0..MISS_DEPTH-1] of miss_t;
@@ -209,7 +216,7 @@ var
   o_drain_active: boolean;
   o_drain_left: count_t;
   o_oldest_woken: group_t;
-  o_in_flight: 0..2;
+  o_in_flight: 0..3;
   o_hit_count: 0..HIT_DEPTH;
   idle: boolean;
   o_walker_busy: boolean;
@@ -242,7 +249,7 @@ begin
   o_drain_active := drain_active;
   o_drain_left := drain_left;
   o_oldest_woken := oldest_woken;
-  o_in_flight := (stage_d.valid ? 1 : 0) + (stage_r.valid ? 1 : 0);
+  o_in_flight := (stage_d.valid ? 1 : 0) + (stage_r.valid ? 1 : 0) + (stage_s.valid ? 1 : 0);
   o_hit_count := hit_count;
   o_walker_busy := walker_busy;
   undefine o_walker_page;
@@ -372,8 +379,8 @@ begin
     clear_miss(miss_queue[MISS_DEPTH-1]);
     miss_count := miss_count - 1;
     for h: group_t do
-      if groups[h].stale > 0 then
-        groups[h].stale := groups[h].stale - 1;
+      if o_groups[h].recorded & !o_groups[h].passed then
+        groups[h].distance := (o_groups[h].distance + SEQ - 1) % SEQ;
       endif;
     end;
   endif;
@@ -382,21 +389,32 @@ begin
     miss_count := miss_count + 1;
   endif;
 
-  -- read stage: hit to the hit class, miss to the miss queue behind a requeue
-  if stage_r.valid then
-    if stage_r.hit then
-      assert stage_r.version = latest[stage_r.page] "hit returns an old translation";
-      hit_class[hit_count].tag := stage_r.tag;
-      hit_class[hit_count].page := stage_r.page;
-      hit_class[hit_count].version := stage_r.version;
+  -- result register: hit to the hit class, miss to the miss queue behind a requeue
+  if stage_s.valid then
+    if stage_s.hit then
+      assert stage_s.version = latest[stage_s.page] "hit returns an old translation";
+      hit_class[hit_count].tag := stage_s.tag;
+      hit_class[hit_count].page := stage_s.page;
+      hit_class[hit_count].version := stage_s.version;
       hit_count := hit_count + 1;
     else
-      miss_queue[miss_count].page := stage_r.page;
-      miss_queue[miss_count].tag := stage_r.tag;
-      miss_queue[miss_count].way := stage_r.way;
+      miss_queue[miss_count].page := stage_s.page;
+      miss_queue[miss_count].tag := stage_s.tag;
+      miss_queue[miss_count].way := stage_s.way;
       miss_count := miss_count + 1;
     endif;
   endif;
+  stage_s := stage_r;
+
+  -- record the write number one edge after the refill, once every lookup that
+  -- read before the write has left the result register
+  for h: group_t do
+    if o_groups[h].record_due then
+      groups[h].record_due := false;
+      groups[h].recorded := true;
+      groups[h].distance := miss_count % SEQ;
+    endif;
+  end;
 
   -- TLB port: refill write ahead of the lookup
   refill := refill_count > 0;
@@ -417,9 +435,7 @@ begin
     end;
     undefine refill_queue[REFILL_DEPTH-1];
     refill_count := refill_count - 1;
-    groups[refill_group].refilled := true;
-    -- every miss in the queue after this edge read the TLB before the write
-    groups[refill_group].stale := miss_count;
+    groups[refill_group].record_due := true;
   endif;
 
   -- decode stage reads the set unless the refill took the port
@@ -602,18 +618,25 @@ begin
     undefine drain_next;
   endif;
 
-  -- free a DONE group once its refill is written and no older lookup is left
+  -- passed flag, then free a DONE group whose flag is set
   for h: group_t do
-    if o_groups[h].state = DONE & o_groups[h].refilled & o_groups[h].stale = 0 then
+    if o_groups[h].recorded & !o_groups[h].passed & o_groups[h].distance = 0 then
+      groups[h].passed := true;
+      undefine groups[h].distance;
+    endif;
+    if o_groups[h].state = DONE & o_groups[h].passed then
       groups[h].state := FREE;
       undefine groups[h].page;
       undefine groups[h].way;
       undefine groups[h].version;
-      groups[h].refilled := false;
       groups[h].count := 0;
+      groups[h].recorded := false;
+      undefine groups[h].distance;
+      groups[h].passed := false;
     endif;
   end;
 end;
+
 
 startstate
   for t: tag_t do
@@ -624,6 +647,8 @@ startstate
   stage_d.valid := false;
   undefine stage_r;
   stage_r.valid := false;
+  undefine stage_s;
+  stage_s.valid := false;
   for w: way_t do
     tlb[w].valid := false;
     undefine tlb[w].page;
@@ -640,8 +665,9 @@ startstate
     undefine groups[g];
     groups[g].state := FREE;
     groups[g].count := 0;
-    groups[g].refilled := false;
-    groups[g].stale := 0;
+    groups[g].record_due := false;
+    groups[g].recorded := false;
+    groups[g].passed := false;
   end;
   newest_group := 0;
   oldest_woken := 0;

@@ -14,7 +14,7 @@ module ktrq_group_table
   output logic                             head_pop,
   output logic                             head_hold,
   output logic                             head_requeue,
-  input  logic [MISS_COUNT_W-1:0]          queue_count_next,
+  input  logic                             miss_valid,
   input  logic [BANKS-1:0]                 held_valid,
   input  miss_t [BANKS-1:0]                held,
   output logic [BANKS-1:0]                 held_take,
@@ -281,18 +281,29 @@ module ktrq_group_table
   assign fill_match = |fill_hit;
   assign wake = fill_hit & {GROUPS{fill_compare_valid}};
 
-  // a refill taken in one cycle is recorded at the next edge, together with
-  // the miss it lets through from the lookup's result stage. every miss in
-  // the queue after that edge read the TLB before the write, or has been
-  // requeued, and the group waits until that many misses have passed.
-  logic               refill_landed;
-  logic [GROUP_W-1:0] refill_landed_group;
-  logic               passed;
+  // free rule. every write into the miss queue (a new miss or a requeue)
+  // takes a write number and every miss leaving the compare advances the pass
+  // number. one edge after its refill the group records the write number,
+  // which then counts the miss still in the lookup's result register, and it
+  // is passed once the pass number reaches that value.
+  logic [MISS_COUNT_W-1:0] write_number;
+  logic [MISS_COUNT_W-1:0] write_number_next;
+  logic [MISS_COUNT_W-1:0] pass_number;
+  logic                    passed;
+  logic                    refill_landed;
+  logic [GROUP_W-1:0]      refill_landed_group;
+
+  assign passed = head_pop || head_hold || head_requeue;
+  assign write_number_next = write_number + MISS_COUNT_W'(miss_valid) + MISS_COUNT_W'(head_requeue);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      write_number <= '0;
+      pass_number <= '0;
       refill_landed <= 1'b0;
     end else begin
+      write_number <= write_number_next;
+      pass_number <= pass_number + MISS_COUNT_W'(passed);
       refill_landed <= refill_taken;
     end
   end
@@ -303,29 +314,28 @@ module ktrq_group_table
     end
   end
 
-  assign passed = head_pop || head_hold || head_requeue;
-
   // entries
   for (genvar group = 0; group < GROUPS; group++) begin : g_entry
-    group_state_t       entry_state;
-    logic               landed;
-    logic               refilled;
-    logic [MISS_COUNT_W-1:0] stale;
-    logic               release_group;
-    logic               alloc_clock;
-    logic               tail_clock;
-    logic               fill_clock;
-    logic [PAGE_W-1:0]  page;
-    logic [ASID_W-1:0]  asid;
-    logic [WAY_W-1:0]   way;
-    logic [PENDING_W-1:0] list_head;
-    logic [PENDING_W-1:0] list_tail;
-    logic [PPAGE_W-1:0] ppage;
-    logic [ATTR_W-1:0]  attr;
-    logic [TIME_W-1:0]  fill_time;
+    group_state_t            entry_state;
+    logic                    landed;
+    logic                    recorded;
+    logic [MISS_COUNT_W-1:0] recorded_number;
+    logic                    passed_flag;
+    logic                    release_group;
+    logic                    alloc_clock;
+    logic                    tail_clock;
+    logic                    fill_clock;
+    logic [PAGE_W-1:0]       page;
+    logic [ASID_W-1:0]       asid;
+    logic [WAY_W-1:0]        way;
+    logic [PENDING_W-1:0]    list_head;
+    logic [PENDING_W-1:0]    list_tail;
+    logic [PPAGE_W-1:0]      ppage;
+    logic [ATTR_W-1:0]       attr;
+    logic [TIME_W-1:0]       fill_time;
 
     assign landed = refill_landed && refill_landed_group == GROUP_W'(group);
-    assign release_group = entry_state == DONE && refilled && stale == '0;
+    assign release_group = entry_state == DONE && passed_flag;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -349,13 +359,18 @@ module ktrq_group_table
 
     always_ff @(posedge clk) begin
       if (reset || release_group) begin
-        refilled <= 1'b0;
-        stale <= '0;
+        recorded <= 1'b0;
+        passed_flag <= 1'b0;
       end else if (landed) begin
-        refilled <= 1'b1;
-        stale <= queue_count_next;
-      end else if (passed && stale != '0) begin
-        stale <= stale - 1'b1;
+        recorded <= 1'b1;
+      end else if (recorded && pass_number == recorded_number) begin
+        passed_flag <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (landed) begin
+        recorded_number <= write_number_next;
       end
     end
 

@@ -15,7 +15,6 @@ module ktrq_miss_queue
   input  logic                   head_pop,
   input  logic                   head_hold,
   input  logic                   head_requeue,
-  output logic [4:0]             count_next,
 
   output logic [BANKS-1:0]       held_valid,
   output miss_t [BANKS-1:0]      held,
@@ -155,7 +154,6 @@ module ktrq_miss_queue
   end
 
   assign miss_queue_free = 5'(MISS_DEPTH) - 5'(ring_count) - 5'(head_valid);
-  assign count_next = 5'(ring_count) + 5'(head_valid) + 5'(miss_valid) - 5'(head_pop || head_hold);
   assign queue_empty = !head_valid;
 
   // held slots, one per bank

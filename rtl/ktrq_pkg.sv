@@ -25,6 +25,7 @@ package ktrq_pkg;
   localparam int HIT_SLOTS = 8;
   localparam int MISS_SLOTS = 8;
   localparam int MISS_DEPTH = 15;
+  localparam int MISS_COUNT_W = $clog2(MISS_DEPTH + 1);
   localparam int SEQ_W = 6;
   localparam int TIME_W = 16;
   localparam int AGE_W = 12;

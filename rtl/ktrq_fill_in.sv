@@ -25,24 +25,14 @@ module ktrq_fill_in
   output logic               fill_idle
 );
 
-  logic       fill_taken;
-  logic       fill_held;
-  logic       fill_clock;
-  logic       refill_room;
-  logic       refill_push;
-  logic       refill_pop;
-  logic [1:0] refill_count;
-  logic [1:0] refill_count_next;
-  logic       held_next;
-  refill_t    refill_entry;
-  refill_t    refill_second;
-  logic       head_load;
-  logic       head_clock;
-  logic       second_clock;
+  logic fill_taken;
+  logic fill_clock;
+  logic refill_push;
+  logic refill_clock;
 
   assign fill_taken = fill_valid && fill_ready;
 
-  // fill register
+  // fill register, compared in the cycle after it is taken
   ktrq_clock_gate u_fill_gate (
     .clk         (clk),
     .enable      (fill_taken),
@@ -54,74 +44,52 @@ module ktrq_fill_in
     fill_compare <= fill_t'(fill_data);
   end
 
-  // a held fill is compared in the first cycle the refill queue has room
-  assign refill_room = !refill_count[1];
-  assign fill_compare_valid = fill_held && refill_room;
-  assign held_next = fill_taken || (fill_held && !refill_room);
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_held <= 1'b0;
+      fill_compare_valid <= 1'b0;
     end else begin
-      fill_held <= held_next;
+      fill_compare_valid <= fill_taken;
     end
   end
 
-  // an unmatched fill is still counted as a push here, which can cost one cycle of fill_ready
-  assign refill_count_next = refill_count + 2'(fill_compare_valid) - 2'(refill_pop);
-
   always_ff @(posedge clk) begin
-    fill_ready <= rst_n && !reset && !tlb_clearing && (!held_next || refill_count_next != 2'd2);
+    fill_ready <= rst_n && !reset && !tlb_clearing;
   end
 
   always_ff @(posedge clk) begin
     fill_error <= fill_compare_valid && !fill_match && !reset;
   end
 
-  // two-entry refill queue
+  // refill register. the lookup takes a refill ahead of every lookup, and no
+  // group exists while it sweeps, so a refill always leaves in the cycle after
+  // its fill compare and one register is the whole refill queue.
   assign refill_push = fill_compare_valid && fill_match;
-  assign refill_pop = refill_valid && refill_ready;
-  assign refill_entry = '{fill: fill_compare, way: fill_match_way, group: fill_match_group};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      refill_count <= '0;
+      refill_valid <= 1'b0;
     end else begin
-      refill_count <= refill_count + 2'(refill_push) - 2'(refill_pop);
+      refill_valid <= refill_push;
     end
   end
 
-  assign refill_valid = refill_count != '0;
-
-  // the head loads from the push when it is empty or emptying, else from the second entry
-  assign head_load = refill_pop || (refill_push && !refill_valid);
-
-  ktrq_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clock (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    if (refill_count[1]) begin
-      refill <= refill_second;
-    end else begin
-      refill <= refill_entry;
-    end
-  end
-
-  ktrq_clock_gate u_second_gate (
+  ktrq_clock_gate u_refill_gate (
     .clk         (clk),
     .enable      (refill_push),
     .test_enable (scan_en),
-    .gated_clock (second_clock)
+    .gated_clock (refill_clock)
   );
 
-  always_ff @(posedge second_clock) begin
-    refill_second <= refill_entry;
+  always_ff @(posedge refill_clock) begin
+    refill <= '{fill: fill_compare, way: fill_match_way, group: fill_match_group};
   end
 
-  assign fill_idle = !fill_held && !refill_valid;
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!refill_valid || refill_ready);
+    end
+  end
+
+  assign fill_idle = !fill_compare_valid && !refill_valid;
 
 endmodule

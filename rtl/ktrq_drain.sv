@@ -38,14 +38,13 @@ module ktrq_drain
   localparam int SLOTS_W = $clog2(MISS_SLOTS + 1);
 
   logic                 active;
-  logic                 reads_done;
+  logic                 final_read;
   logic [PENDING_W-1:0] tail;
-  logic                 landing_last;
   logic [PENDING_W-1:0] landing_entry;
   logic [SLOTS_W-1:0]   slots_used;
 
-  // miss-class slots: a read is issued only if its response, the one landing
-  // now and a late hit written now all fit
+  // a read is issued only if its own response, the one landing now and a
+  // late hit written now all find a miss-class slot
   logic [SLOTS_W-1:0] slots_claimed;
   logic               issue_room;
 
@@ -65,9 +64,9 @@ module ktrq_drain
   logic [PENDING_W-1:0] start_tail;
   logic                 read_last;
 
-  assign finishing = landing && landing_last;
+  assign finishing = landing && final_read;
   assign idle = !active || finishing;
-  assign next_read = active && !reads_done && issue_room;
+  assign next_read = active && !final_read && issue_room;
   assign start = idle && oldest_ready_valid && issue_room;
 
   always_comb begin
@@ -79,9 +78,10 @@ module ktrq_drain
     end
   end
 
+  // the address is chosen on idle alone, which keeps the late hit out of it
   assign read_valid = next_read || start;
-  assign read_entry = start ? start_head : read_link;
-  assign read_last = start ? start_head == start_tail : read_link == tail;
+  assign read_entry = idle ? start_head : read_link;
+  assign read_last = idle ? start_head == start_tail : read_link == tail;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -102,8 +102,7 @@ module ktrq_drain
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      reads_done <= read_last;
-      landing_last <= read_last;
+      final_read <= read_last;
       landing_entry <= read_entry;
     end
   end
@@ -115,8 +114,7 @@ module ktrq_drain
   assign release_valid = landing;
   assign release_entry = landing_entry;
 
-  // miss-class write port; the group table selects the translation of the
-  // group being drained while a response lands, else that of the late hit
+  // miss-class write port
   assign miss_rsp_valid = landing || late_hit;
   assign miss_rsp.status = answer_attr[FAULT_BIT] ? ST_FAULT : ST_FILLED;
   assign miss_rsp.tag = landing ? read_lookup.tag : late_hit_tag;

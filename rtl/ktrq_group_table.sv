@@ -87,8 +87,8 @@ module ktrq_group_table
 
   assign groups_free = &free;
 
-  // compare of the miss at the head; a page has at most one group, and only
-  // in its own bank, so no bank term is needed in the match
+  // head compare. a page has at most one group, and only in its own bank,
+  // so the match needs no bank term.
   logic [GROUPS-1:0] head_match;
   logic              matched;
   logic              match_waiting;
@@ -104,7 +104,7 @@ module ktrq_group_table
   assign match_waiting = |(head_match & waiting);
   assign match_filled = |(head_match & filled);
 
-  // first free entry of each bank; entry g sits in bank g mod 4
+  // first free entry per bank (entry g is in bank g mod 4)
   logic [BANKS-1:0]             bank_free;
   logic [BANKS-1:0][GROUPS-1:0] bank_pick;
 
@@ -182,8 +182,8 @@ module ktrq_group_table
     end
   end
 
-  // translation for the miss-class write: a drained response when one lands,
-  // else a late hit, which waits in that case
+  // answer translation. a landing drain response owns the miss-class port,
+  // and a late hit waits while it does.
   logic [GROUPS-1:0]             answer_group;
   logic [GROUPS-1:0][PPAGE_W-1:0] group_ppage;
   logic [GROUPS-1:0][ATTR_W-1:0]  group_attr;
@@ -281,11 +281,11 @@ module ktrq_group_table
   assign fill_match = |fill_hit;
   assign wake = fill_hit & {GROUPS{fill_compare_valid}};
 
-  // free rule. every write into the miss queue (a new miss or a requeue)
-  // takes a write number and every miss leaving the compare advances the pass
-  // number. one edge after its refill the group records the write number,
-  // which then counts the miss still in the lookup's result register, and it
-  // is passed once the pass number reaches that value.
+  // free rule. every miss-queue write (a new miss or a requeue) takes a write
+  // number and every miss leaving the compare advances the pass number. the
+  // write number is recorded one edge after the refill, so that it counts the
+  // miss then in the lookup's result register, and the group has passed once
+  // the pass number reaches it.
   logic [MISS_COUNT_W-1:0] write_number;
   logic [MISS_COUNT_W-1:0] write_number_next;
   logic [MISS_COUNT_W-1:0] pass_number;

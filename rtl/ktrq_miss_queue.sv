@@ -118,7 +118,7 @@ module ktrq_miss_queue
     end
   end
 
-  // ring writes: the requeued head first, then the new miss
+  // ring writes, the requeued head ahead of the new miss
   assign first_write = requeue_to_ring ? head_slot : incoming;
 
   always_comb begin

@@ -82,7 +82,7 @@ module ktrq_pending_buffer
     end
   end
 
-  // write stage: the appended entry and its link land one cycle after the append
+  // write stage, one cycle after the append
   logic                 write_valid;
   logic [PENDING_W-1:0] write_entry;
   lookup_t              write_lookup;
@@ -113,7 +113,7 @@ module ktrq_pending_buffer
     link_tail <= append_tail;
   end
 
-  // payload: two register files side by side, two pairs deep
+  // payload, two register files wide and two pairs deep
   logic [1:0]             payload_write_clock;
   logic [1:0]             payload_read_clock;
   logic [1:0]             payload_write;
@@ -157,7 +157,7 @@ module ktrq_pending_buffer
     end
   end
 
-  // links: two 32-bit entries per word, the entry's low bit picks the half
+  // links, two 32-bit halves a word picked by the entry's low bit
   logic        link_write_clock;
   logic        link_read_clock;
   logic [63:0] link_word;

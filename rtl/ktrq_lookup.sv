@@ -28,9 +28,6 @@ module ktrq_lookup
 
   output logic                  miss_valid,
   output miss_t                 miss,
-  output logic [SEQ_W-1:0]      tlb_read_seq,
-  output logic                  lookup_oldest_valid,
-  output logic [SEQ_W-1:0]      lookup_oldest_seq,
 
   input  logic                  refill_valid,
   input  refill_t               refill,
@@ -73,15 +70,6 @@ module ktrq_lookup
   end
 
   assign tlb_clearing = sweep_active;
-
-  // read sequence
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tlb_read_seq <= '0;
-    end else if (head_taken & head_lookup) begin
-      tlb_read_seq <= tlb_read_seq + 1'b1;
-    end
-  end
 
   // address stage
   // the way rams sample at the end of this cycle. a sweep writes all four ways
@@ -139,7 +127,6 @@ module ktrq_lookup
   logic [ASID_W-1:0] read_asid;
   logic [TAG_W-1:0] read_tag;
   logic [ACCESS_W-1:0] read_access;
-  logic [SEQ_W-1:0] read_seq;
   logic read_clock;
 
   always_ff @(posedge clk) begin
@@ -165,7 +152,6 @@ module ktrq_lookup
     read_asid <= head.asid;
     read_tag <= head.tag;
     read_access <= head.access;
-    read_seq <= tlb_read_seq;
   end
 
   // compare and way select
@@ -215,7 +201,6 @@ module ktrq_lookup
   logic [PPAGE_W-1:0] result_ppage;
   logic [ATTR_W-1:0] result_attr;
   lookup_t result_fields;
-  logic [SEQ_W-1:0] result_seq;
   logic result_clock;
 
   always_ff @(posedge clk) begin
@@ -245,14 +230,12 @@ module ktrq_lookup
     result_fields.tag <= read_tag;
     result_fields.asid <= read_asid;
     result_fields.page <= read_page;
-    result_seq <= read_seq;
   end
 
   // hit or miss split
   assign miss_valid = result_request & result_lookup & ~result_hit;
   assign miss.lookup = result_fields;
   assign miss.way = result_way;
-  assign miss.seq = result_seq;
 
   assign hit_valid = result_request & (result_hit | ~result_lookup);
   assign hit_response.status = {~result_lookup, result_config};
@@ -265,17 +248,5 @@ module ktrq_lookup
   // requests in flight
   assign pipeline_requests = 2'(read_request) + 2'(result_request);
   assign pipeline_empty = ~read_request & ~result_request;
-
-  always_comb begin
-    lookup_oldest_valid = 1'b1;
-    if (result_request & result_lookup) begin
-      lookup_oldest_seq = result_seq;
-    end else if (read_request & read_lookup) begin
-      lookup_oldest_seq = read_seq;
-    end else begin
-      lookup_oldest_valid = 1'b0;
-      lookup_oldest_seq = tlb_read_seq;
-    end
-  end
 
 endmodule

@@ -26,7 +26,6 @@ package ktrq_pkg;
   localparam int MISS_SLOTS = 8;
   localparam int MISS_DEPTH = 15;
   localparam int MISS_COUNT_W = $clog2(MISS_DEPTH + 1);
-  localparam int SEQ_W = 6;
   localparam int TIME_W = 16;
   localparam int AGE_W = 12;
   localparam int CREDIT_W = 4;
@@ -74,7 +73,6 @@ package ktrq_pkg;
   typedef struct packed {
     lookup_t          lookup;
     logic [WAY_W-1:0] way;
-    logic [SEQ_W-1:0] seq;
   } miss_t;
 
   // response, as on rsp_data[69:0]

@@ -62,7 +62,9 @@ FITTED_LAYER_RC = $(SETUP_MK_DIR)/setup/layer_rc.tcl
 override export LAYER_PARASITICS_FILE = $(firstword $(wildcard $(FITTED_LAYER_RC)) $(SETUP_DIR)/layer_rc.tcl)
 override export SET_RC_TCL = $(LAYER_PARASITICS_FILE)
 
-# setup and hold margins of the stage that this make runs
+# Setup and hold margins of the stage that this make runs. Each covers the slack that the
+# stage's 200 worst endpoints lose by sign-off. The first values are the largest such loss in
+# a routed bring-up run of this flow, rounded up; the block's own routed runs replace them.
 MARGIN_TABLE = $(SETUP_MK_DIR)/setup/margins.tsv
 MARGIN_STAGE = $(strip \
   $(if $(filter do-2_1_floorplan,$(MAKECMDGOALS)),floorplan, \

@@ -1,7 +1,7 @@
 module kittiwake_trq
   import ktrq_pkg::*;
 #(
-  parameter int GROUPS = 32
+  parameter int GROUPS = 40
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

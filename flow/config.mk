@@ -1,0 +1,64 @@
+# design
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = kittiwake_trq
+export PLATFORM = asap7
+
+# rtl, sram models in rtl/macros are for simulation only
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+# technology set-up, sdc file name
+-include $(FLOW_DIR)/setup.mk
+
+# sram views
+MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS += $(MACRO_VIEWS)/lef/fakeram_256x128.lef \
+                          $(MACRO_VIEWS)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS += $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib \
+                          $(MACRO_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
+
+# the kit ships no layout for either sram
+export GDS_ALLOW_EMPTY = fake.*
+
+# outline: bounding box of the L
+# 195.048 x 155.25 is the plan's estimate (7,000 um2 of cells, 7,020 um2 of macros);
+# scripts/size_outline.py replaces it from the first scan netlist
+export BOX_WIDTH ?= 195.048
+export BOX_HEIGHT ?= 155.25
+export NOTCH_WIDTH_FRACTION = 0.40
+export NOTCH_HEIGHT_FRACTION = 0.35
+export TARGET_UTILIZATION = 54
+export DIE_AREA = 0 0 $(BOX_WIDTH) $(BOX_HEIGHT)
+
+# core one row in from the south and north die edges, where the edge rails' via stacks
+# would stand half outside the die
+CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", $(BOX_HEIGHT) - 0.27 }')
+export CORE_AREA = 0 0.27 $(BOX_WIDTH) $(CORE_TOP)
+
+# notch, pins and scan swap after the floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+
+# macros by query
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# rows beside a macro end 2 um from it, so channels are at least 18 um for 14 um rows
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid, kept out of the notch by its routing obstructions
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# scan chains stitched by placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
+
+# placement effort
+export GPL_TIMING_DRIVEN ?= 1
+export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# signals on M2-M7, supplies on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# M8 and M9 have no resistance in the platform
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hooks/pre_final_report.tcl

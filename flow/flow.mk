@@ -1,0 +1,54 @@
+# stages of the ORFS flow, results under build/flow
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kittiwake_trq/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts route final place-ci flow-times flow-clean
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# through global placement, then the checks that CI holds it to; chains are required
+# once the stitch script exists
+place-ci:
+	$(ORFS) SKIP_REPORT_METRICS=1 $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/place_ci.tcl run
+	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	REQUIRE_SCAN_CHAINS=$(if $(wildcard $(PROJECT_ROOT)/flow/scan_stitch.tcl),1,0) \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	$(ORFS) elapsed
+
+flow-times:
+	$(ORFS) elapsed
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/logs/asap7/kittiwake_trq/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/objects/asap7/kittiwake_trq/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/reports/asap7/kittiwake_trq/$(FLOW_VARIANT) \
+	  $(FLOW_RESULTS)
+
+# any other ORFS target, such as flow-gui_floorplan or flow-elapsed
+flow-%:
+	$(ORFS) $*

@@ -1,0 +1,97 @@
+"""Size the bounding box of the L from a scan netlist's placed area.
+
+Run as: openroad -python -exit scripts/size_outline.py DATABASE
+DATABASE is a floorplan database after the scan swap (2_1_floorplan.odb or later).
+Cells and macros are counted from it; taps are estimated for each candidate box
+from the tap rule of the platform's tapcell script (endcaps at both row ends and
+a tap every 25 um, in alternate rows).
+"""
+
+import math
+import sys
+
+import odb
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+TAP_WIDTH = 0.108
+TAP_DISTANCE = 25.0
+NOTCH_WIDTH_FRACTION = 0.40
+NOTCH_HEIGHT_FRACTION = 0.35
+TARGET = 0.54
+ASPECT = 195.0 / 155.0
+# the pending buffer stacks two 33.6 um regfiles under the notch, plus the 2 um row halo
+MIN_NOTCH_FLOOR = 2 * 33.6 + 2.0
+
+
+def on_grid(value, pitch):
+    return round(value / pitch) * pitch
+
+
+def notch(width, height):
+    return (on_grid(width * (1 - NOTCH_WIDTH_FRACTION), SITE_WIDTH),
+            on_grid(height * (1 - NOTCH_HEIGHT_FRACTION), ROW_HEIGHT))
+
+
+def l_area(width, height):
+    notch_x, notch_y = notch(width, height)
+    return width * height - (width - notch_x) * (height - notch_y)
+
+
+def tap_area(width, height):
+    notch_x, notch_y = notch(width, height)
+    area = 0.0
+    rows = round(height / ROW_HEIGHT)
+    for row in range(rows):
+        length = width if row * ROW_HEIGHT < notch_y else notch_x
+        taps = 2 + (math.floor(length / (2 * TAP_DISTANCE)) if row % 2 else math.floor(length / (2 * TAP_DISTANCE)) + 1)
+        area += taps * TAP_WIDTH * ROW_HEIGHT
+    return area
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: openroad -python -exit scripts/size_outline.py DATABASE")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, sys.argv[1])
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    cells = macros = 0.0
+    macro_count = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.getType() == "BLOCK":
+            macros += area
+            macro_count += 1
+        elif master.getType() == "CORE":
+            cells += area
+    if macro_count != 9:
+        print(f"warning: {macro_count} macros, not nine")
+
+    best = None
+    for rows in range(200, 1200):
+        height = rows * ROW_HEIGHT
+        width = on_grid(height * ASPECT, SITE_WIDTH)
+        used = cells + macros + tap_area(width, height)
+        utilization = used / l_area(width, height)
+        if best is None or abs(utilization - TARGET) < abs(best[2] - TARGET):
+            best = (width, height, utilization, used)
+
+    width, height, utilization, used = best
+    notch_x, notch_y = notch(width, height)
+    print(f"database      {sys.argv[1]}")
+    print(f"cells         {cells:10.1f} um2")
+    print(f"taps          {tap_area(width, height):10.1f} um2 (estimated)")
+    print(f"macros        {macros:10.1f} um2 ({macro_count})")
+    print(f"L area        {l_area(width, height):10.1f} um2 of a {width * height:.1f} um2 box")
+    print(f"utilization   {100 * utilization:10.2f} %")
+    print(f"notch         {notch_x:.3f} {notch_y:.3f}")
+    if notch_y < MIN_NOTCH_FLOOR:
+        print(f"warning: the notch floor at {notch_y:.2f} um leaves no room for the pending band")
+    print(f"export BOX_WIDTH ?= {width:.3f}")
+    print(f"export BOX_HEIGHT ?= {height:.3f}")
+
+
+main()

@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the SS corner in ps,
+from the flow's own reports (``func`` timing with ``scan_en`` free, 5%
+derates); a run before the clock tree has ideal clocks. Counts exclude taps
+and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - trial-g32
+     - 038b90a
+     - detailed placement
+     - +10
+     - 0
+     - not run
+     - not run
+     - not run
+     - 35,644
+     - 12,256 (synthesis, with macros)
+   * - trial-g40
+     - 141d402
+     - detailed placement
+     - -4.5
+     - -9.9
+     - not run
+     - not run
+     - not run
+     - 41,257
+     - 13,227 (synthesis, with macros)
+
+Records: :doc:`trial-g32`, :doc:`trial-g40`.

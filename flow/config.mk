@@ -5,8 +5,12 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME = kittiwake_trq
 export PLATFORM = asap7
 
-# rtl, sram models in rtl/macros are for simulation only
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# rtl, package first; sram models in rtl/macros are for simulation only
+export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+# the modules import their package in the header, which only slang reads
+export SYNTH_HDL_FRONTEND = slang
 
 # technology set-up, sdc file name
 -include $(FLOW_DIR)/setup.mk
@@ -22,10 +26,10 @@ export ADDITIONAL_LIBS += $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # outline: bounding box of the L
-# 195.048 x 155.25 is the plan's estimate (7,000 um2 of cells, 7,020 um2 of macros);
-# scripts/size_outline.py replaces it from the first scan netlist
-export BOX_WIDTH ?= 195.048
-export BOX_HEIGHT ?= 155.25
+# from scripts/size_outline.py on the first scan floorplan of the rtl (GROUPS 40):
+# 7,143 um2 of cells, 126 um2 of taps and 7,022 um2 of macros give 54.0% of the L
+export BOX_WIDTH ?= 196.992
+export BOX_HEIGHT ?= 156.600
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.35
 export TARGET_UTILIZATION = 54
@@ -52,7 +56,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # scan chains stitched by placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 
-# placement effort
+# placement effort; place-ci leaves timing-driven placement out (see flow.mk)
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 

@@ -31,9 +31,10 @@ final:
 	$(ORFS) finish
 
 # through global placement, then the checks that CI holds it to; chains are required
-# once the stitch script exists
+# once the stitch script exists. Timing-driven placement is left out here: its repair
+# passes run on one thread and took over 15 minutes at 53,000 cells.
 place-ci:
-	$(ORFS) SKIP_REPORT_METRICS=1 $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/place_ci.tcl run
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
 	REQUIRE_SCAN_CHAINS=$(if $(wildcard $(PROJECT_ROOT)/flow/scan_stitch.tcl),1,0) \

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] outline.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_west [ord::dbu_to_microns [$core xMin]]
-set core_south [ord::dbu_to_microns [$core yMin]]
+# the srams' M4 pins fall on the M4 tracks (offset 0.012, pitch 0.048) when the
+# macro's origin is a multiple of 0.048 um: the south row starts 18 nm above the core edge
+set core_south [expr { ceil([ord::dbu_to_microns [$core yMin]] / 0.048 - 1e-6) * 0.048 }]
 set core_east [ord::dbu_to_microns [$core xMax]]
 
 # rows stop 2 um short of a macro, so an 18 um channel keeps 14 um rows

@@ -296,8 +296,10 @@ if { $untapped } {
   fail "$untapped rows have no tap cell"
 }
 
-# srams: R0 or MY, on the manufacturing grid, inside the L, flush with the core edge or 14 um off it
+# srams: R0 or MY, on the manufacturing grid, inside the L, flush with the core edge (less
+# than a row from it, for pins on track) or 14 um off it
 set grid [$tech getManufacturingGrid]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach sram $srams {
   set name [$sram getName]
   set box [$sram getBBox]
@@ -319,7 +321,7 @@ foreach sram $srams {
   foreach side {west south east north} gap [list [expr { [$box xMin] - [$core xMin] }] \
       [expr { [$box yMin] - [$core yMin] }] [expr { $east_edge - [$box xMax] }] \
       [expr { $north_edge - [$box yMax] }]] {
-    if { $gap != 0 && $gap < $min_row } {
+    if { $gap >= $row_height && $gap < $min_row } {
       fail "SRAM $name is [um $gap] um from the $side core edge, neither flush nor 14 um off"
     }
   }

@@ -2,9 +2,10 @@
 
 Run as: openroad -python -exit scripts/size_outline.py DATABASE
 DATABASE is a floorplan database after the scan swap (2_1_floorplan.odb or later).
-Cells and macros are counted from it; taps are estimated for each candidate box
-from the tap rule of the platform's tapcell script (endcaps at both row ends and
-a tap every 25 um, in alternate rows).
+Cells and macros are counted from it. Taps are scaled from its own tap cells when
+it has them, else estimated from the platform's tapcell rule (endcaps at both row
+ends, a tap every 25 um in alternate rows) plus a third for the endcaps beside
+the macros, as the stand-in floorplan showed.
 """
 
 import math
@@ -18,6 +19,7 @@ TAP_WIDTH = 0.108
 TAP_DISTANCE = 25.0
 NOTCH_WIDTH_FRACTION = 0.40
 NOTCH_HEIGHT_FRACTION = 0.35
+CORE_INSET = 0.27  # one row at the south and north edges
 TARGET = 0.54
 ASPECT = 195.0 / 155.0
 # the pending buffer stacks two 33.6 um regfiles under the notch, plus the 2 um row halo
@@ -35,18 +37,19 @@ def notch(width, height):
 
 def l_area(width, height):
     notch_x, notch_y = notch(width, height)
-    return width * height - (width - notch_x) * (height - notch_y)
+    top = height - CORE_INSET
+    return width * (top - CORE_INSET) - (width - notch_x) * (top - notch_y)
 
 
-def tap_area(width, height):
+def rule_tap_area(width, height):
     notch_x, notch_y = notch(width, height)
     area = 0.0
-    rows = round(height / ROW_HEIGHT)
+    rows = round((height - 2 * CORE_INSET) / ROW_HEIGHT)
     for row in range(rows):
-        length = width if row * ROW_HEIGHT < notch_y else notch_x
-        taps = 2 + (math.floor(length / (2 * TAP_DISTANCE)) if row % 2 else math.floor(length / (2 * TAP_DISTANCE)) + 1)
+        length = width if CORE_INSET + row * ROW_HEIGHT < notch_y else notch_x
+        taps = 2 + math.floor(length / (2 * TAP_DISTANCE)) + row % 2
         area += taps * TAP_WIDTH * ROW_HEIGHT
-    return area
+    return 4 / 3 * area
 
 
 def main():
@@ -57,7 +60,7 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    cells = macros = 0.0
+    cells = macros = taps = 0.0
     macro_count = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -67,6 +70,15 @@ def main():
             macro_count += 1
         elif master.getType() == "CORE":
             cells += area
+        elif master.getType() == "CORE_WELLTAP":
+            taps += area
+    die = block.getDieArea()
+    die_width, die_height = die.dx() / dbu, die.dy() / dbu
+
+    def tap_area(width, height):
+        if taps:
+            return taps * l_area(width, height) / l_area(die_width, die_height)
+        return rule_tap_area(width, height)
     if macro_count != 9:
         print(f"warning: {macro_count} macros, not nine")
 
@@ -83,7 +95,7 @@ def main():
     notch_x, notch_y = notch(width, height)
     print(f"database      {sys.argv[1]}")
     print(f"cells         {cells:10.1f} um2")
-    print(f"taps          {tap_area(width, height):10.1f} um2 (estimated)")
+    print(f"taps          {tap_area(width, height):10.1f} um2 ({'scaled from the database' if taps else 'estimated'})")
     print(f"macros        {macros:10.1f} um2 ({macro_count})")
     print(f"L area        {l_area(width, height):10.1f} um2 of a {width * height:.1f} um2 box")
     print(f"utilization   {100 * utilization:10.2f} %")

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] outline.tcl]
-
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_west [ord::dbu_to_microns [$core xMin]]

@@ -1,4 +1,4 @@
-include = ["signoff/kittiwake_trq.limits.toml"]
+include = ["signoff/kittiwake_trq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -22,6 +22,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "full scan is added in the layout flow: flops become SDFH after the floorplan and the eight chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]"]
+reason = "reserved bits of the request packet, ignored by the block"
 
 [[macro]]
 name = "fakeram_256x128"

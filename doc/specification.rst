@@ -81,7 +81,7 @@ instantiated only inside their wrappers.
    * - ``ktrq_walk_port``
      - credit counter and walk output register
    * - ``ktrq_fill_in``
-     - fill register, ``fill_ready`` and the two-entry refill queue
+     - fill register, ``fill_ready`` and the refill register
    * - ``ktrq_age_matrix``
      - order of woken groups, oldest-woken select, age against
        ``AGE_LIMIT``
@@ -138,10 +138,16 @@ matrix, and the fill enters the refill queue for one TLB write of the group's
 set and refill way. A fill and a miss that meet on one group in one cycle are
 handled as merge first, then fill. A faulting fill is not written to the TLB.
 
+The refill queue holds one refill. The lookup unit always takes a refill in
+the cycle after the fill compare, because a refill goes ahead of lookups and
+no group exists during a sweep, so a second entry could never fill.
+
 The drain takes the oldest ready group and reads one pending entry a cycle,
 following the link read in the same cycle. It reads only while it holds a free
 slot in the arbiter's miss class, and frees an entry once its response is in
-that slot. A drained group stays allocated and answers late hits until every
+that slot. Drained responses and late hits share one write port into the miss
+class, so a late hit waits at the head of the miss queue for one cycle when a
+drained response lands in the same cycle. A drained group stays allocated and answers late hits until every
 lookup that read the TLB before its refill write has passed the group table.
 Only then is it freed, so a lookup that read the set before the refill write
 always meets the group, and the TLB never holds one page twice. The rule is
@@ -267,7 +273,20 @@ Both crossbar ports must therefore be registered next to the west pins. The
 group-table cycle (tag broadcast to every entry of a bank, compare, allocate,
 write) is the path that grows with ``GROUPS``.
 
-The first estimate of the outline is about 7,000 um2 of cells and 7,020 um2 of
+Size and outline
+----------------
+
+``GROUPS`` was set from the first synthesis and placement (run records
+``trial-g32`` and ``trial-g40``). Synthesis gives 34,503 cells at 32 groups,
+40,289 at 40 and 46,178 at 48, about 730 cells a group. Placement at 32 groups
+gave 35,644 instances, and the clock tree and hold repair (1,272 SRAM input
+pins and the shift paths of about 10,500 scan flops at the fast corner) are
+expected to add about 6,000, so ``GROUPS`` = 40 comes nearest the planned
+48,000 placed instances. At 40 groups the scan netlist has 7,143 um2 of cells,
+about 87 um2 of taps and 7,022 um2 of macros, and 54% of the L then needs a
+box of about 196.3 x 156.1 um (``scripts/size_outline.py``).
+
+The first estimate of the outline was about 7,000 um2 of cells and 7,020 um2 of
 macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /
-0.54 gives about 26,000 um2 of L, or a box near 195 x 155 um. The notch is
-then about 78 x 54 um and the north part of the L about 117 x 54 um.
+0.54 gives about 26,000 um2 of L, or a box near 195 x 155 um, with a notch of
+about 78 x 54 um and a north part of the L of about 117 x 54 um.

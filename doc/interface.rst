@@ -135,8 +135,9 @@ packet.
 
 Every accepted request gets exactly one response, which carries its tag. The
 order of responses between requests is free. A response to a lookup
-carries the physical page and attributes of the latest fill for its page and
-ASID since the last invalidate or reset.
+carries the physical page and attributes of the latest fill taken for its
+page and ASID since the last invalidate or reset, counting only fills that
+matched a walking group (a dropped fill changes nothing).
 
 Walk and fill formats
 ---------------------
@@ -182,7 +183,7 @@ Configuration registers
      - read, write
      - 128
      - cycles a filled group may wait before miss responses go ahead of
-       hits; 12 bits, a write below 8 stores 8
+       hits; a write keeps data [11:0] and stores 8 if that is below 8
    * - 0x01
      - ``INVALIDATE``
      - write
@@ -203,7 +204,8 @@ Configuration registers
      - ``GROUP_COUNT``
      - read
      - ``GROUPS``
-     - number of page-group entries built in
+     - number of page-group entries built in; a write is ignored and
+       answered with the value
 
 A configuration packet is answered with status ``CONFIG``. The value field
 holds the register's value after the packet (the stored value for a write,

@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include model/model.mk
+include scripts/correlation.mk
 
 # function checks on the rtl
 .PHONY: bench mutants coverage

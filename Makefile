@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include model/model.mk
 include scripts/correlation.mk
+include scripts/checks.mk
 
 # function checks on the rtl
 .PHONY: bench mutants coverage

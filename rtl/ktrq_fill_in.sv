@@ -81,7 +81,7 @@ module ktrq_fill_in
   );
 
   always_ff @(posedge refill_clock) begin
-    refill <= '{fill: fill_compare, way: fill_match_way, group: fill_match_group};
+    refill <= {fill_compare, fill_match_way, fill_match_group};
   end
 
   always_ff @(posedge clk) begin

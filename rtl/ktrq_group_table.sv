@@ -106,14 +106,14 @@ module ktrq_group_table
 
   // first free entry per bank (entry g is in bank g mod 4)
   logic [BANKS-1:0]             bank_free;
-  logic [BANKS-1:0][GROUPS-1:0] bank_pick;
+  logic [BANKS*GROUPS-1:0] bank_pick;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_free[bank] = 1'b0;
-      bank_pick[bank] = '0;
+      bank_pick[bank*GROUPS +: GROUPS] = 0;
       for (int group = bank; group < GROUPS; group += BANKS) begin
-        bank_pick[bank][group] = free[group] && !bank_free[bank];
+        bank_pick[bank*GROUPS+group] = free[group] && !bank_free[bank];
         bank_free[bank] = bank_free[bank] || free[group];
       end
     end
@@ -139,7 +139,7 @@ module ktrq_group_table
     held_target = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       held_miss = held_miss | (held[bank] & {$bits(miss_t){held_pick[bank]}});
-      held_target = held_target | (bank_pick[bank] & {GROUPS{held_pick[bank]}});
+      held_target = held_target | (bank_pick[bank*GROUPS +: GROUPS] & {GROUPS{held_pick[bank]}});
     end
   end
 
@@ -165,7 +165,7 @@ module ktrq_group_table
   logic [GROUPS-1:0] merge;
   miss_t             alloc_miss;
 
-  assign alloc = held_alloc ? held_target : (bank_pick[head_bank] & {GROUPS{head_alloc}});
+  assign alloc = held_alloc ? held_target : (bank_pick[head_bank*GROUPS +: GROUPS] & {GROUPS{head_alloc}});
   assign merge = head_match & waiting & {GROUPS{head_merge}};
   assign alloc_miss = held_alloc ? held_miss : head;
 

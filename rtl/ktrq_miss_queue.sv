@@ -54,7 +54,7 @@ module ktrq_miss_queue
   logic                  head_clock;
   logic [RING-1:0]       ring_clock;
 
-  assign incoming = '{miss: miss, bank: bank_of(miss.lookup.page)};
+  assign incoming = {miss, bank_of(miss.lookup.page)};
 
   // a requeued head with nothing behind it stays where it is
   assign ring_empty = ring_count == '0;

@@ -208,7 +208,7 @@ module ktrq_pending_buffer
     end
   end
 
-  assign read_lookup = lookup_t'(payload_out[read_pair][$bits(lookup_t)-1:0]);
+  assign read_lookup = lookup_t'(read_pair ? payload_out[1][$bits(lookup_t)-1:0] : payload_out[0][$bits(lookup_t)-1:0]);
 
   always_comb begin
     if (link_bypass) begin

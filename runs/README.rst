@@ -39,5 +39,25 @@ and fill.
      - not run
      - 41,257
      - 13,227 (synthesis, with macros)
+   * - r1
+     - cfa8d3d
+     - clock tree (repair running)
+     - -31.7 (placement), -241 (tree, before repair)
+     - -872 (placement)
+     - not run
+     - not run
+     - not run
+     - 41,319
+     - 13,227 (synthesis, with macros)
+   * - trial global route of trial-g40
+     - 141d402
+     - global route, no clock tree
+     - not timed
+     - not timed
+     - not run
+     - 0 (after 21 extra iterations)
+     - not run
+     - 41,257
+     - usage 25.9% of M2 to M7
 
-Records: :doc:`trial-g32`, :doc:`trial-g40`.
+Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`.

@@ -35,5 +35,22 @@ unit: group table red, age matrix salmon, miss queue pale, pending buffer
 and drain blue, lookup and request input green, SRAMs dark blue, notch
 hatched).
 
-Not yet run on this database at the time of this record: clock tree, global
-route (overflow), hold.
+A trial global route of this placement (no clock tree, M2 to M7 at the
+platform's 0.25 adjustment) ended with no overflow, after 21 extra iterations
+and 11 minutes, at 25.9% usage:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              468023        171558           36.66%             0 /  0 /  0
+   M3              662646        241045           36.38%             0 /  0 /  0
+   M4              515278        160249           31.10%             0 /  0 /  0
+   M5              553704        115908           20.93%             0 /  0 /  0
+   M6              479185        104411           21.79%             0 /  0 /  0
+   M7              463277         19308            4.17%             0 /  0 /  0
+   Total          3142113        812479           25.86%             0 /  0 /  0
+
+The clock tree of this database was started and stopped: its repair, at an 80
+ps margin, worked through 1,578 endpoints for over half an hour without
+lifting any to the margin (the margin was lowered to 20 ps, see ``r1``).
+Hold was not run.

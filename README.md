@@ -7,28 +7,33 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![placement of run trial-g40](runs/trial-g40/placement.png)
+![placement of run r1, coloured by unit, SRAMs dark blue, notch hatched](runs/r1/placement.png)
 
 The block is not signed off. The RTL, testbench, protocol models, constraints
-and the flow through placement are in place; the clock tree, routing and the
-full sign-off run are not yet done.
+and the flow through placement are in place and pass their checks; the first
+run towards GDS (r1) stopped at the clock tree, so routing, GDS and the full
+sign-off run are not yet done. The RTL is not frozen.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack at least 0 at sign-off | -4.5 ps at detailed placement, ideal clocks | trial-g40 (141d402) |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack at least 0 at sign-off | -4.5 ps (trial-g40), -31.7 ps (r1) at detailed placement, ideal clocks; -241 ps right after the tree of r1, before repair | trial-g40 (141d402), r1 (cfa8d3d) |
 | hold at FF, 8 ps uncertainty | slack at least 0 | not run | |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (88586fc) |
-| hit latency | at most 6 cycles | 4 | bench `test=workload` (88586fc) |
-| SLVT share of instances | at most 35% | 11.6% | trial-g40 (141d402) |
-| placed instances | about 48,000 (ceiling 96,000) | 41,257 before the clock tree and hold repair | trial-g40 (141d402) |
-| starting utilization of the L | 54% | 54.07% | trial-g40 (141d402) |
-| port budgets, constraints, taps | as the limits | early sign-off passes on the placed database | trial-g40 (141d402) |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (fd2a1be) |
+| hit latency | at most 6 cycles | 4 | bench `test=workload` (fd2a1be) |
+| SLVT share of instances | at most 35% | 11.5% at global placement | r1 (cfa8d3d) |
+| placed instances | about 48,000 (ceiling 96,000) | 41,319 before the clock tree and hold repair | r1 (cfa8d3d) |
+| starting utilization of the L | 54% | 54.1% at floorplan | r1 (cfa8d3d) |
+| routing overflow at a trial global route | none | 0 | trial-g40 (141d402) |
+| port budgets, constraints, taps | as the limits | early sign-off passes on the placed database | trial-g40 (141d402), CI |
+| testbench, mutants | all runs pass; 85% and 70% of mutants | 12 of 12 runs; mutants pass | CI (fd2a1be) |
+| four-state control outputs after reset | no X | none in 336 edges | `make check-xprop` (fd2a1be) |
+| scan shift through every chain | all eight chains | 8 chains of 1,363 to 1,364 flops shift correctly | `scripts/scan_shift_sim.py` on trial-g40 |
 | static IR drop per rail | at most 2% | not run | |
 | DRC, LVS | no error beyond a stock block's | not run | |
-| route-estimate correlation | within 5% on 500 endpoints | not run | |
-| stage margins | cover the loss of the 200 worst endpoints | not run | |
+| route-estimate correlation | within 5% on 500 endpoints | not run on the block | |
+| stage margins | cover the loss of the 200 worst endpoints | not run on the block | |
 
 Runs are described in [runs/](runs/README.rst). Open items with their figures
 are listed in `signoff/pending`.
@@ -38,8 +43,10 @@ are listed in `signoff/pending`.
 The test command is `bash .ci/run`, which runs `make ci`: the function checks
 of the sign-off command on the RTL and testbench (lock, design, bench,
 mutants), the layout flow through global placement with its own checks, the
-early sign-off of constraints and taps on the placed database, and the
-floorplan check. It prints one line per check and a closing count.
+early sign-off of constraints and taps on the placed database, the floorplan
+check, the SLVT and instance-count check, and the four-state check. It prints
+one line per check and a closing count, and takes about 18 minutes at 4
+threads.
 
 | command | what it does |
 |---|---|
@@ -48,11 +55,12 @@ floorplan check. It prints one line per check and a closing count.
 | `make model` | both Murphi protocol models with rumur (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow by stage, results under `build/flow` |
 | `make place-ci` | the flow through global placement and the floorplan check |
+| `make check-scan`, `check-xprop`, `check-cells`, `check-correlation` | the project's own checks on the final run |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its
 checks are not copied or wrapped here), OpenROAD-flow-scripts with OpenROAD
-and Yosys (with read_slang), Verilator 5, and rumur from Debian for the
-protocol models. `build/` holds every result and is not committed.
+and Yosys (with read_slang), Verilator 5, Icarus Verilog for the four-state
+check, and rumur from Debian for the protocol models. `build/` holds every result and is not committed.
 
 ## Layout of the repository
 

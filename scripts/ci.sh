@@ -32,7 +32,7 @@ signoff_verdict() {
 }
 
 mkdir -p build/ci
-run_check function signoff_verdict run "$CONFIG" -j "$NUM_CORES" --only lock,design,bench,mutants --out build/signoff/ci-function
+run_check function signoff_verdict run "$CONFIG" -j "$NUM_CORES" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 run_check place make place-ci NUM_CORES="$NUM_CORES"
 run_check early signoff_verdict run "$CONFIG" -j "$NUM_CORES" --early "$PLACED" --out build/signoff/ci-early
 run_check cells make check-cells CHECK_DB="$PWD/$PLACED"

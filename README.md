@@ -27,7 +27,7 @@ sign-off run are not yet done. The RTL is not frozen.
 | starting utilization of the L | 54% | 54.1% at floorplan | r1 (cfa8d3d) |
 | routing overflow at a trial global route | none | 0 | trial-g40 (141d402) |
 | port budgets, constraints, taps | as the limits | early sign-off passes on the placed database | trial-g40 (141d402), CI |
-| testbench, mutants | all runs pass; 85% and 70% of mutants | 12 of 12 runs; mutants pass | CI (fd2a1be) |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% of lines and branches; mutants pass | CI (fd2a1be) |
 | four-state control outputs after reset | no X | none in 336 edges | `make check-xprop` (fd2a1be) |
 | scan shift through every chain | all eight chains | 8 chains of 1,363 to 1,364 flops shift correctly | `scripts/scan_shift_sim.py` on trial-g40 |
 | static IR drop per rail | at most 2% | not run | |
@@ -42,7 +42,7 @@ are listed in `signoff/pending`.
 
 The test command is `bash .ci/run`, which runs `make ci`: the function checks
 of the sign-off command on the RTL and testbench (lock, design, bench,
-mutants), the layout flow through global placement with its own checks, the
+coverage, mutants), the layout flow through global placement with its own checks, the
 early sign-off of constraints and taps on the placed database, the floorplan
 check, the SLVT and instance-count check, and the four-state check. It prints
 one line per check and a closing count, and takes about 18 minutes at 4

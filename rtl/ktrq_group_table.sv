@@ -374,29 +374,36 @@ module ktrq_group_table
       end
     end
 
+    // both gates open on the entry's registered state, and the compare's
+    // late decision is the load enable: as a gate enable it would miss the
+    // gate's check, which is clocked ahead of the flops
     ktrq_clock_gate u_alloc_gate (
       .clk         (clk),
-      .enable      (alloc[group]),
+      .enable      (free[group]),
       .test_enable (scan_en),
       .gated_clock (alloc_clock)
     );
 
     always_ff @(posedge alloc_clock) begin
-      page <= alloc_miss.lookup.page;
-      asid <= alloc_miss.lookup.asid;
-      way <= alloc_miss.way;
-      list_head <= free_entry;
+      if (alloc[group]) begin
+        page <= alloc_miss.lookup.page;
+        asid <= alloc_miss.lookup.asid;
+        way <= alloc_miss.way;
+        list_head <= free_entry;
+      end
     end
 
     ktrq_clock_gate u_tail_gate (
       .clk         (clk),
-      .enable      (alloc[group] || merge[group]),
+      .enable      (free[group] || waiting[group]),
       .test_enable (scan_en),
       .gated_clock (tail_clock)
     );
 
     always_ff @(posedge tail_clock) begin
-      list_tail <= free_entry;
+      if (alloc[group] || merge[group]) begin
+        list_tail <= free_entry;
+      end
     end
 
     ktrq_clock_gate u_fill_gate (

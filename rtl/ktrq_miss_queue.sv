@@ -52,7 +52,7 @@ module ktrq_miss_queue
   slot_t                 first_write;
   slot_t [1:0]           parity_bus;
   logic                  head_clock;
-  logic [RING-1:0]       ring_clock;
+  logic                  ring_clock;
 
   assign incoming = {miss, bank_of(miss.lookup.page)};
 
@@ -75,17 +75,21 @@ module ktrq_miss_queue
     end
   end
 
+  // the gate opens on registered state alone and the load decision, which
+  // comes late out of the group-table compare, stays in the data path. an
+  // enable that late would miss the gate's check, since the gate is clocked
+  // about 200 ps ahead of the flops it feeds.
   ktrq_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (miss_valid || !ring_empty),
     .test_enable (scan_en),
     .gated_clock (head_clock)
   );
 
   always_ff @(posedge head_clock) begin
-    if (ring_empty) begin
+    if (head_load && ring_empty) begin
       head_slot <= incoming;
-    end else begin
+    end else if (head_load) begin
       head_slot <= ring[read_pointer];
     end
   end
@@ -131,6 +135,14 @@ module ktrq_miss_queue
     end
   end
 
+  // one gate for the ring, opened whenever a write can come
+  ktrq_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (miss_valid || head_valid),
+    .test_enable (scan_en),
+    .gated_clock (ring_clock)
+  );
+
   for (genvar slot = 0; slot < RING; slot++) begin : g_ring
     logic  first_here;
     logic  second_here;
@@ -139,15 +151,10 @@ module ktrq_miss_queue
     assign first_here = ring_writes != '0 && write_pointer == POINTER_W'(slot);
     assign second_here = ring_writes == 2'd2 && second_pointer == POINTER_W'(slot);
 
-    ktrq_clock_gate u_ring_gate (
-      .clk         (clk),
-      .enable      (first_here || second_here),
-      .test_enable (scan_en),
-      .gated_clock (ring_clock[slot])
-    );
-
-    always_ff @(posedge ring_clock[slot]) begin
-      stored <= parity_bus[slot % 2];
+    always_ff @(posedge ring_clock) begin
+      if (first_here || second_here) begin
+        stored <= parity_bus[slot % 2];
+      end
     end
 
     assign ring[slot] = stored;
@@ -174,13 +181,15 @@ module ktrq_miss_queue
 
     ktrq_clock_gate u_held_gate (
       .clk         (clk),
-      .enable      (hold_here),
+      .enable      (head_valid && head_bank == BANK_W'(bank)),
       .test_enable (scan_en),
       .gated_clock (held_clock)
     );
 
     always_ff @(posedge held_clock) begin
-      held_miss <= head;
+      if (hold_here) begin
+        held_miss <= head;
+      end
     end
 
     assign held[bank] = held_miss;

@@ -196,7 +196,12 @@ Clocks and test
 There is one clock, ``clk_core``, and no asynchronous clock. Modes are
 ``func`` (1.176 ns) and ``shift`` (10 ns, ``scan_en`` held at 1). Clock gates
 sit per group-table entry, per queue, per pipeline stage and on each SRAM
-clock pin, which is opened only for an access. Every flop is a scan flop
+clock pin, which is opened only for an access. A gate sits about 200 ps
+higher in the tree than the flops it feeds, so its enable must settle that
+much earlier than their data. Gates whose exact decision comes out of the
+group-table compare (the miss-queue head, ring and held slots, and the
+group-table entries) therefore open on registered state alone, and the
+decision is a load enable in the data path (run record ``r1``). Every flop is a scan flop
 (``SDFHx*``), in eight chains stitched by placement. The clock tree is built
 from a list of mid-drive buffers and inverters, with the SRAM clock pins
 balanced to the flops that face them.

@@ -20,15 +20,15 @@ sign-off run are not yet done. The RTL is not frozen.
 |---|---|---|---|
 | clk_core setup at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack at least 0 at sign-off | -4.5 ps (trial-g40), -31.7 ps (r1) at detailed placement, ideal clocks; -241 ps right after the tree of r1, before repair | trial-g40 (141d402), r1 (cfa8d3d) |
 | hold at FF, 8 ps uncertainty | slack at least 0 | not run | |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (fd2a1be) |
-| hit latency | at most 6 cycles | 4 | bench `test=workload` (fd2a1be) |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (ff508fb) |
+| hit latency | at most 6 cycles | 4 | bench `test=workload` (ff508fb) |
 | SLVT share of instances | at most 35% | 11.5% at global placement | r1 (cfa8d3d) |
 | placed instances | about 48,000 (ceiling 96,000) | 41,319 before the clock tree and hold repair | r1 (cfa8d3d) |
 | starting utilization of the L | 54% | 54.1% at floorplan | r1 (cfa8d3d) |
 | routing overflow at a trial global route | none | 0 | trial-g40 (141d402) |
 | port budgets, constraints, taps | as the limits | early sign-off passes on the placed database | trial-g40 (141d402), CI |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% of lines and branches; mutants pass | CI (fd2a1be) |
-| four-state control outputs after reset | no X | none in 336 edges | `make check-xprop` (fd2a1be) |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% of lines and branches; mutants pass | CI checks (ff508fb) |
+| four-state control outputs after reset | no X | none in 336 edges | `make check-xprop` (ff508fb) |
 | scan shift through every chain | all eight chains | 8 chains of 1,363 to 1,364 flops shift correctly | `scripts/scan_shift_sim.py` on trial-g40 |
 | static IR drop per rail | at most 2% | not run | |
 | DRC, LVS | no error beyond a stock block's | not run | |

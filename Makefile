@@ -24,3 +24,13 @@ coverage:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the whole block from a clean checkout: flow to GDS, sign-off, own checks
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/kittiwake_trq || status=1; \
+	for check in check-scan check-xprop check-cells check-correlation; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -287,9 +287,10 @@ Size and outline
 gave 35,644 instances, and the clock tree and hold repair (1,272 SRAM input
 pins and the shift paths of about 10,500 scan flops at the fast corner) are
 expected to add about 6,000, so ``GROUPS`` = 40 comes nearest the planned
-48,000 placed instances. At 40 groups the scan netlist has 7,143 um2 of cells,
-about 87 um2 of taps and 7,022 um2 of macros, and 54% of the L then needs a
-box of about 196.3 x 156.1 um (``scripts/size_outline.py``).
+48,000 placed instances. At 40 groups, with the load enables that keep late
+decisions out of the clock gates, the scan netlist has 8,019 um2 of cells,
+about 134 um2 of taps and 7,022 um2 of macros, and 54% of the L then needs a
+box of 203.148 x 161.46 um (``scripts/size_outline.py`` on run ``r2``).
 
 The first estimate of the outline was about 7,000 um2 of cells and 7,020 um2 of
 macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /

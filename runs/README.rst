@@ -49,6 +49,16 @@ and fill.
      - not run
      - 41,319
      - 13,227 (synthesis, with macros)
+   * - r2
+     - ff508fb
+     - clock tree (repair running)
+     - -54.5 (placement), -175 (tree, before repair)
+     - -27,641 (placement)
+     - not run
+     - not run
+     - not run
+     - 50,642 (synthesis)
+     - 14,103 (synthesis, with macros)
    * - trial global route of trial-g40
      - 141d402
      - global route, no clock tree
@@ -60,4 +70,4 @@ and fill.
      - 41,257
      - usage 25.9% of M2 to M7
 
-Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`.
+Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`.

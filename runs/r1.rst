@@ -53,11 +53,11 @@ resizes along those paths one endpoint at a time: after 220 passes the worst
 slack was -58 ps with 908 endpoints short of the margin.
 
 Cause and fix: the late enables belong in the data path, not in the clock
-gate. The next RTL change gives each queue one gate with an early, registered
-enable (a head present, a miss arriving) and moves the exact load decision
-into a per-register load enable, so the decision gets the whole cycle; the
-same applies to the group table's per-entry gates. The SRAM read gates keep
-the per-access gating, with the exact read enable on ``ren_in``.
+gate. Commit ff508fb opens the miss queue's head, ring and held-slot gates and
+the group table's allocation and tail gates on registered state alone (a head
+present, a miss arriving, the entry free or waiting) and moves the exact
+decision into a load enable, so the decision gets the whole cycle. The SRAM
+read gates keep the per-access gating. Run r2 checks the change.
 
 Not reached at the time of this record: global route, detailed route, GDS,
 and the sign-off run.

@@ -10,21 +10,23 @@ with nine SRAM macros in an L-shaped outline around the walker's notch.
 ![placement of run r1, coloured by unit, SRAMs dark blue, notch hatched](runs/r1/placement.png)
 
 The block is not signed off. The RTL, testbench, protocol models, constraints
-and the flow through placement are in place and pass their checks; the first
-run towards GDS (r1) stopped at the clock tree, so routing, GDS and the full
-sign-off run are not yet done. The RTL is not frozen.
+and the flow through placement are in place and pass their checks. The runs
+towards GDS (r1, r2) reached the clock tree: r1 showed clock-gate enables
+missing their check by up to 241 ps, and r2, with those gates opened on
+registered state, cut the endpoints left for repair from 908 to 70. Routing,
+GDS and the full sign-off run are not yet done, and the RTL is not frozen.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack at least 0 at sign-off | -4.5 ps (trial-g40), -31.7 ps (r1) at detailed placement, ideal clocks; -241 ps right after the tree of r1, before repair | trial-g40 (141d402), r1 (cfa8d3d) |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack at least 0 at sign-off | -4.5 ps (trial-g40), -31.7 ps (r1), -54.5 ps (r2) at detailed placement, ideal clocks; -241 ps (r1) and -175 ps (r2) right after the tree, before repair | trial-g40 (141d402), r1 (cfa8d3d), r2 (ff508fb) |
 | hold at FF, 8 ps uncertainty | slack at least 0 | not run | |
 | throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (ff508fb) |
 | hit latency | at most 6 cycles | 4 | bench `test=workload` (ff508fb) |
 | SLVT share of instances | at most 35% | 11.5% at global placement | r1 (cfa8d3d) |
 | placed instances | about 48,000 (ceiling 96,000) | 41,319 before the clock tree and hold repair | r1 (cfa8d3d) |
-| starting utilization of the L | 54% | 54.1% at floorplan | r1 (cfa8d3d) |
+| starting utilization of the L | 54% | 53.96% by `scripts/size_outline.py` for the 203.148 x 161.46 um box | r2 netlist (ff508fb), outline of 6520b3a |
 | routing overflow at a trial global route | none | 0 | trial-g40 (141d402) |
 | port budgets, constraints, taps | as the limits | early sign-off passes on the placed database | trial-g40 (141d402), CI |
 | testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% of lines and branches; mutants pass | CI checks (ff508fb) |

@@ -25,9 +25,15 @@ enables added about 880 um2 of cells, so it ran at 57.4% of the L instead of
      - 908
      - 70
 
-The clock-gate enables no longer lead the list: the repair starts from 70
-endpoints instead of 908, and its worst endpoint is now a write-mask pin of
-the pending buffer's link SRAM. The fix costs about 10,000 cells of load
+The queue and group-table gate enables no longer lead the list: the repair
+starts from 70 endpoints instead of 908, with a write-mask pin of the pending
+buffer's link SRAM worst. Its first passes then made things worse elsewhere:
+at pass 20 the worst slack was -69.6 ps, 2,746 endpoints were short of the
+20 ps margin, and the worst endpoint was the enable of the link SRAM's read
+gate (``u_pending_buffer.u_link_read_gate``), whose read decision also comes
+from the drain's choice in the same cycle. The SRAM read gates are the next
+place for the same fix (gate on registered state, exact enable on
+``ren_in``). The fix costs about 10,000 cells of load
 multiplexers (about 880 um2), which is most of the rise in the synthesized
 count, and 23 ps at placement, which the denser outline explains in part.
 The placed instance count is now likely to pass 48,000 after hold repair, so

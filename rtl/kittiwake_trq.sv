@@ -1,7 +1,7 @@
 module kittiwake_trq
   import ktrq_pkg::*;
 #(
-  parameter int GROUPS = 40
+  parameter int GROUPS = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -315,6 +315,7 @@ module kittiwake_trq
   );
 
   // pending buffer and drain
+  logic                 read_open;
   logic                 read_valid;
   logic [PENDING_W-1:0] read_entry;
   lookup_t              read_lookup;
@@ -328,10 +329,12 @@ module kittiwake_trq
     .scan_en       (scan_en),
     .free_valid    (free_valid),
     .free_entry    (free_entry),
+    .append_open   (queue_head_valid || held_valid != '0),
     .append        (append),
     .append_lookup (append_lookup),
     .append_link   (append_link),
     .append_tail   (append_tail),
+    .read_open     (read_open),
     .read_valid    (read_valid),
     .read_entry    (read_entry),
     .read_lookup   (read_lookup),
@@ -344,6 +347,7 @@ module kittiwake_trq
   response_t         miss_rsp;
   logic [TIME_W-1:0] miss_rsp_fill_time;
   logic              miss_rsp_taken;
+  logic              miss_class_empty;
 
   ktrq_drain #(
     .GROUPS (GROUPS)
@@ -361,6 +365,7 @@ module kittiwake_trq
     .answer_ppage       (answer_ppage),
     .answer_attr        (answer_attr),
     .answer_fill_time   (answer_fill_time),
+    .read_open          (read_open),
     .read_valid         (read_valid),
     .read_entry         (read_entry),
     .read_lookup        (read_lookup),
@@ -389,6 +394,7 @@ module kittiwake_trq
     .miss_rsp           (miss_rsp),
     .miss_rsp_fill_time (miss_rsp_fill_time),
     .miss_rsp_taken     (miss_rsp_taken),
+    .miss_class_empty   (miss_class_empty),
     .woken_over_limit   (woken_over_limit),
     .age_limit          (age_limit),
     .time_now           (time_now),
@@ -397,7 +403,9 @@ module kittiwake_trq
     .rsp_ready          (rsp_ready)
   );
 
-  // the lookup starts an invalidate's sweep only once the miss path is empty
-  assign back_idle = groups_free && fill_idle && queue_empty && held_valid == '0;
+  // The lookup starts an invalidate's sweep only once the miss path is empty. The miss class
+  // must be empty too, or its responses, which carry old translations, would leave after the
+  // acknowledge that goes out through the hit class.
+  assign back_idle = groups_free && fill_idle && queue_empty && held_valid == '0 && miss_class_empty;
 
 endmodule

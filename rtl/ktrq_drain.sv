@@ -18,6 +18,7 @@ module ktrq_drain
   input  logic [ATTR_W-1:0]                answer_attr,
   input  logic [TIME_W-1:0]                answer_fill_time,
 
+  output logic                             read_open,
   output logic                             read_valid,
   output logic [PENDING_W-1:0]             read_entry,
   input  lookup_t                          read_lookup,
@@ -77,6 +78,9 @@ module ktrq_drain
       start_tail = start_tail | (group_tail[index] & {PENDING_W{oldest_ready[index]}});
     end
   end
+
+  // a superset of read_valid from registered state, for the read clock gates
+  assign read_open = active || oldest_ready_valid;
 
   // the address is chosen on idle alone, which keeps the late hit out of it
   assign read_valid = next_read || start;

@@ -244,15 +244,19 @@ module ktrq_group_table
     end
   end
 
+  // The gate opens on an offered miss, and allocate joins the row's load enable, because as a
+  // gate enable it would miss the gate's check, which is clocked ahead of the flops.
   ktrq_clock_gate u_order_gate (
     .clk         (clk),
-    .enable      (allocate),
+    .enable      (head_valid || held_valid != '0),
     .test_enable (scan_en),
     .gated_clock (order_clock)
   );
 
   always_ff @(posedge order_clock) begin
-    walk_order[walk_write] <= alloc_index;
+    if (allocate) begin
+      walk_order[walk_write] <= alloc_index;
+    end
   end
 
   always_comb begin

@@ -8,11 +8,13 @@ module ktrq_pending_buffer
   output logic                 free_valid,
   output logic [PENDING_W-1:0] free_entry,
 
+  input  logic                 append_open,
   input  logic                 append,
   input  lookup_t              append_lookup,
   input  logic                 append_link,
   input  logic [PENDING_W-1:0] append_tail,
 
+  input  logic                 read_open,
   input  logic                 read_valid,
   input  logic [PENDING_W-1:0] read_entry,
   output lookup_t              read_lookup,
@@ -100,9 +102,12 @@ module ktrq_pending_buffer
     end
   end
 
+  // The append decision comes late from the group table's compare, and the gate is clocked
+  // ahead of its flops, so the gate opens whenever a miss is offered. The stage is read only
+  // under write_valid and link_valid.
   ktrq_clock_gate u_write_stage_gate (
     .clk         (clk),
-    .enable      (append),
+    .enable      (append_open),
     .test_enable (scan_en),
     .gated_clock (write_stage_clock)
   );
@@ -135,9 +140,10 @@ module ktrq_pending_buffer
       .gated_clock (payload_write_clock[pair])
     );
 
+    // read gates open on the drain's registered state, and ren_in picks the cycle
     ktrq_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (payload_read[pair]),
+      .enable      (read_open),
       .test_enable (scan_en),
       .gated_clock (payload_read_clock[pair])
     );
@@ -177,7 +183,7 @@ module ktrq_pending_buffer
 
   ktrq_clock_gate u_link_read_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (read_open),
     .test_enable (scan_en),
     .gated_clock (link_read_clock)
   );

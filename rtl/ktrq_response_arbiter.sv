@@ -14,6 +14,7 @@ module ktrq_response_arbiter
   input  response_t         miss_rsp,
   input  logic [TIME_W-1:0] miss_rsp_fill_time,
   output logic              miss_rsp_taken,
+  output logic              miss_class_empty,
   input  logic              woken_over_limit,
 
   input  logic [AGE_W-1:0]  age_limit,
@@ -83,6 +84,7 @@ module ktrq_response_arbiter
   assign miss_available = miss_slot_valid[miss_read_slot];
   assign miss_first = woken_over_limit | |miss_over;
   assign miss_rsp_taken = take_miss;
+  assign miss_class_empty = miss_slot_valid == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -26,10 +26,10 @@ export ADDITIONAL_LIBS += $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # outline: bounding box of the L
-# from scripts/size_outline.py on the scan floorplan of run r2 (commit ff508fb, GROUPS 40):
-# 8,019 um2 of cells, 134 um2 of taps and 7,022 um2 of macros give 54.0% of the L
-export BOX_WIDTH ?= 203.148
-export BOX_HEIGHT ?= 161.460
+# from scripts/size_outline.py on the scan floorplan of run r4 (commit 5fbbf34, GROUPS 32):
+# 6,847 um2 of cells, 122 um2 of taps and 7,022 um2 of macros give 54.0% of the L
+export BOX_WIDTH ?= 194.994
+export BOX_HEIGHT ?= 154.980
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.35
 export TARGET_UTILIZATION = 54

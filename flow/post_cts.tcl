@@ -4,8 +4,10 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
 
-# setup with the delay cells barred
-repair_timing_helper -setup
+# Setup with the delay cells barred. Each pass of this repair takes about 20 s at this size, so
+# it takes on the worst fifth of the endpoints, for at most 150 passes: run r2's unbounded repair
+# was at pass 90 of 2,746 endpoints after half an hour.
+repair_timing_helper -setup -repair_tns 20 -max_passes 150
 
 # Hold repair alone may use the delay cells: they are freed for this call and barred again,
 # so that no later setup or design repair picks them.

@@ -190,3 +190,75 @@ Checked and holding: the TLB read stage at about 0.6 to 0.76 ns, the group
 table cycle at 0.8 to 0.9 ns for 32 to 48 groups, port budgets with registers
 at the pins, pin counts on each edge, the fit of all nine SRAMs, the SLVT
 limit, and shift at 100 MHz.
+
+A later review of the plan, made with ``GROUPS`` at 32 (eight entries a
+bank), gave the findings below. The design already met all but DR-20, whose
+fix is the wait for the miss class. The reference model checks the two rules
+that the interface now states for them at every acknowledge and at every
+edge of a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Drained groups and a blocked miss wait for each other. Pages A to H
+       take all eight entries of bank 0 and walk, I takes the held slot and
+       J waits at the head of the miss queue. The fills drain every group to
+       DONE, but none can be freed until J, which read the TLB before the
+       refills, has passed the group table, and J waits for the held slot.
+     - high
+     - A miss blocked on a taken held slot is written back at the tail of
+       the miss queue, which counts as passing the table.
+     - ``test=bank`` (ten pages of one bank, the held miss must walk within
+       32 cycles of the first answered group), ``test=model``
+   * - DR-19
+     - A miss accepted one edge before an invalidate is in the miss queue
+       when the lookup pipeline empties, with every group still free. The
+       sweep starts, the miss allocates a group and spends a credit kept from
+       before the sweep on a walk that the walker drops. The lookup is never
+       answered and the next invalidate waits forever.
+     - high
+     - The sweep also waits for the miss queue and the held slots (as
+       DR-16), and the credit count is 0 while ``walk_enable`` is low
+       (DR-21).
+     - ``test=invalidate`` (a miss one and two edges ahead of an
+       invalidate, then a second invalidate)
+   * - DR-20
+     - The acknowledge overtakes older translations. With ``rsp_ready`` low,
+       drained responses of a page wait in the miss class while the
+       invalidate sweeps and its acknowledge enters the hit class. When
+       ``rsp_ready`` rises the hit class goes first, so the requester takes
+       the acknowledge and then the old translation.
+     - high
+     - The sweep also waits for the arbiter's miss class to be empty, so
+       the acknowledge follows every response to an earlier request.
+     - ``test=invalidate`` (six responses parked with ``AGE_LIMIT`` at 1,000
+       and ``rsp_ready`` low for longer than a sweep)
+   * - DR-21
+     - Walk credits counted twice. The plan clears the credit count only in
+       reset. An idle block that holds all 8 credits of an 8-slot walker
+       keeps them across an invalidate's sweep, and the walker returns 8 more
+       when ``walk_enable`` rises, so the block holds 15 and can send 15
+       walks to 8 slots.
+     - high
+     - The count is 0 whenever ``walk_enable`` is low, in a sweep as in
+       reset.
+     - ``test=credits`` (8-slot walker, ten misses with their walks held
+       after an invalidate, exactly 8 walks outstanding)
+   * - DR-22
+     - A response transfers in reset. The plan feeds the raw ``rst_n`` to
+       ``req_ready``, ``fill_ready``, ``walk_valid`` and ``walk_enable``
+       only. ``rsp_valid`` falls one edge later, from the registered reset,
+       so a ``rsp_ready`` that rises after the first edge of a reset takes a
+       response at the second.
+     - medium
+     - ``rsp_valid`` also takes the raw ``rst_n``, as DR-04 intended for
+       every valid output.
+     - ``test=reset`` (``rsp_ready`` rises after the first edge of a
+       five-edge reset with a request and a fill offered)

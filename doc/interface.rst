@@ -134,10 +134,11 @@ a request with an unknown opcode. ``CONFIG`` acknowledges a configuration
 packet.
 
 Every accepted request gets exactly one response, which carries its tag. The
-order of responses between requests is free. A response to a lookup
-carries the physical page and attributes of the latest fill taken for its
-page and ASID since the last invalidate or reset, counting only fills that
-matched a walking group (a dropped fill changes nothing).
+order of responses between requests is free, except for the response of an
+invalidate (see Invalidate). A response to a lookup carries the physical page
+and attributes of the latest fill taken for its page and ASID since the last
+invalidate or reset, counting only fills that matched a walking group (a
+dropped fill changes nothing).
 
 Walk and fill formats
 ---------------------
@@ -259,11 +260,13 @@ one ``walk_credit`` pulse for each free slot, and afterwards one pulse for
 each slot it frees, a slot being freed when its fill is taken. One pulse is
 one credit; pulses may come in consecutive cycles.
 
-The block counts credits only while ``walk_enable`` is 1, clears the count
-when ``walk_enable`` falls, and holds at most 15 (a pulse beyond 15 is
-ignored). Each walk is a one-cycle ``walk_valid`` pulse with its
-``walk_data`` and uses one credit. ``walk_valid`` is never 1 without a credit
-in hand.
+The block counts credits only while ``walk_enable`` is 1 and holds at most
+15 (a pulse beyond 15 is ignored). Its count is 0 whenever ``walk_enable`` is
+0 (in reset, in the clear after it and in an invalidate's sweep), so after
+each rise it holds only the credits returned for that rise. Each walk is a
+one-cycle ``walk_valid`` pulse with its ``walk_data`` and uses one credit.
+``walk_valid`` is never 1 without a credit in hand, and never 1 while
+``walk_enable`` is 0.
 
 One walk is sent per page group, and at most one group exists for a page and
 ASID, so no page and ASID has two walks outstanding. Waiting groups send their
@@ -294,8 +297,11 @@ cycle or more. At the first edge that samples ``rst_n`` at 0, ``req_ready``,
 ``rsp_valid``, ``fill_ready``, ``walk_valid`` and ``walk_enable`` fall. A
 transfer at that same edge is taken before reset and is then lost with
 everything else in flight: a request or fill taken there is never answered,
-and a response taken there is delivered. ``rst_n`` at 0 also clears the
-configuration registers to their reset values.
+and a response taken there is delivered. No port transfers at a later edge
+that samples ``rst_n`` at 0, whatever ``req_valid``, ``rsp_ready`` and
+``fill_valid`` are, so a response shown but not taken at the first edge is
+lost. ``rst_n`` at 0 also clears the configuration registers to their reset
+values.
 
 After ``rst_n`` returns to 1, the block writes every TLB set invalid, which
 takes 256 cycles. ``req_ready``, ``fill_ready`` and ``walk_enable`` then rise
@@ -308,11 +314,16 @@ Invalidate
 
 An ``INVALIDATE`` write stops acceptance at the edge that takes it. The
 block then finishes everything before it: every lookup accepted earlier is
-answered (before or after the invalidate's response, in any order), every
-group is freed, and every fill taken and its TLB write are done. It then
-drops ``fill_ready`` and ``walk_enable``, sweeps the TLB in 256 cycles,
-queues the ``CONFIG`` response and accepts requests again. No lookup accepted
-after the invalidate is answered from a translation filled before it.
+answered, every group is freed, and every fill taken and its TLB write are
+done. It then drops ``fill_ready`` and ``walk_enable``, sweeps the TLB in 256
+cycles, queues the ``CONFIG`` response and accepts requests again. No lookup
+accepted after the invalidate is answered from a translation filled before
+it.
+
+The ``CONFIG`` response of an invalidate leaves the response port only after
+the response to every request accepted before the invalidate, whatever
+``rsp_ready`` and ``AGE_LIMIT`` are. A requester that has taken the
+acknowledge therefore receives no older translation afterwards.
 
 A fill offered while the invalidate waits is taken as usual. Since the walker
 drops walks while ``walk_enable`` is 0 and every group is already free, no

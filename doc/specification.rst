@@ -180,15 +180,27 @@ Reset, clear and invalidate
 ``rst_n`` is registered once at the port and the registered copy resets the
 logic synchronously. The raw ``rst_n`` also enters the logic of ``req_ready``,
 ``rsp_valid``, ``fill_ready``, ``walk_valid`` and ``walk_enable``, so each
-falls at the first edge that samples it low. After reset the lookup unit
-writes every set invalid in 256 cycles, while ``req_ready``, ``fill_ready``
-and ``walk_enable`` stay low.
+falls at the first edge that samples it low and no port transfers at a later
+edge of the reset. ``rsp_valid`` is included because ``rsp_ready`` may rise
+while ``rst_n`` is still low. After reset the lookup unit writes every set
+invalid in 256 cycles, while ``req_ready``, ``fill_ready`` and
+``walk_enable`` stay low.
+
+The walk port loads its credit count with 0 at every edge that loads
+``walk_enable`` with 0, for an invalidate's sweep as for reset, so the count
+is 0 whenever ``walk_enable`` is low and no walk can be sent then. The walker
+returns a credit for each free slot when ``walk_enable`` rises, so a count
+kept across the sweep would be added to those (an 8-slot walker would leave
+the count saturated at 15).
 
 An invalidate stops acceptance. It waits until the lookup pipeline is empty,
-every group has been freed, and the fill register, the refill queue and
-every refill write are done. The TLB is then swept like the reset clear, and
-the acknowledge is queued. No lookup accepted after the invalidate can see an
-older translation.
+every group has been freed, the miss queue, the held slots and the arbiter's
+miss class are empty, and the fill register, the refill queue and every
+refill write are done. The TLB is then swept like the reset clear, and the
+acknowledge is queued in the hit class. Every earlier response is by then in
+the output register, its spare or the hit class ahead of it, so the
+acknowledge leaves after all of them even when hits go first. No lookup
+accepted after the invalidate can see an older translation.
 
 Clocks and test
 ---------------

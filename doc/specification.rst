@@ -147,7 +147,9 @@ following the link read in the same cycle. It reads only while it holds a free
 slot in the arbiter's miss class, and frees an entry once its response is in
 that slot. Drained responses and late hits share one write port into the miss
 class, so a late hit waits at the head of the miss queue for one cycle when a
-drained response lands in the same cycle. A drained group stays allocated and answers late hits until every
+drained response lands in the same cycle. The drain keeps the last free slot
+for a late hit whenever a miss is at the head of the miss queue, because the
+late-hit decision comes from the group-table compare of the same cycle. A drained group stays allocated and answers late hits until every
 lookup that read the TLB before its refill write has passed the group table.
 Only then is it freed, so a lookup that read the set before the refill write
 always meets the group, and the TLB never holds one page twice. The rule is

@@ -372,6 +372,7 @@ module kittiwake_trq
     .read_link          (read_link),
     .release_valid      (release_valid),
     .release_entry      (release_entry),
+    .head_offered       (queue_head_valid),
     .late_hit           (late_hit),
     .late_hit_tag       (late_hit_tag),
     .late_hit_room      (late_hit_room),

@@ -26,6 +26,7 @@ module ktrq_drain
   output logic                             release_valid,
   output logic [PENDING_W-1:0]             release_entry,
 
+  input  logic                             head_offered,
   input  logic                             late_hit,
   input  logic [TAG_W-1:0]                 late_hit_tag,
   output logic                             late_hit_room,
@@ -44,13 +45,14 @@ module ktrq_drain
   logic [PENDING_W-1:0] landing_entry;
   logic [SLOTS_W-1:0]   slots_used;
 
-  // a read is issued only if its own response, the one landing now and a
-  // late hit written now all find a miss-class slot
+  // A read is issued only if its own response, the one landing now and a late hit written now
+  // all find a miss-class slot. Any miss at the head of the miss queue counts as a late hit here,
+  // because the late-hit decision comes from the group-table compare, too late for the read.
   logic [SLOTS_W-1:0] slots_claimed;
   logic               issue_room;
 
   assign slots_claimed = slots_used + SLOTS_W'(landing);
-  assign issue_room = slots_claimed < SLOTS_W'(MISS_SLOTS - 1) || (slots_claimed == SLOTS_W'(MISS_SLOTS - 1) && !late_hit);
+  assign issue_room = slots_claimed < SLOTS_W'(MISS_SLOTS - 1) || (slots_claimed == SLOTS_W'(MISS_SLOTS - 1) && !head_offered);
 
   // the arbiter takes one miss-class write a cycle, so a late hit also waits
   // while a drained response lands

@@ -81,10 +81,21 @@ if { $sdc_mode eq "shift" } {
   set_output_delay {*}$outside -min 0 $walker_outputs
 
   # scan ports, at the crossbar budgets
-  set scan_inputs [get_ports {scan_en scan_in[*]}]
+  set scan_inputs [get_ports {scan_in[*]}]
   set scan_outputs [get_ports {scan_out[*]}]
   set_input_delay {*}$outside -max 530 $scan_inputs
   set_input_delay {*}$outside -min 0 $scan_inputs
   set_output_delay {*}$outside -max 590 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
+
+  # scan_en is constant in func and has 6 ns of the 10 ns shift period, so the flow, which
+  # leaves it free, gives its tree the whole func cycle. At 530 ps the tree to about 10,000
+  # scan-enable and clock-gate test pins failed by 13 ps after repair (run r4), a miss that
+  # neither mode at sign-off has.
+  if { $sdc_mode eq "flow" } {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  } else {
+    set_input_delay {*}$outside -max 530 [get_ports scan_en]
+  }
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

@@ -295,16 +295,18 @@ write) is the path that grows with ``GROUPS``.
 Size and outline
 ----------------
 
-``GROUPS`` was set from the first synthesis and placement (run records
-``trial-g32`` and ``trial-g40``). Synthesis gives 34,503 cells at 32 groups,
-40,289 at 40 and 46,178 at 48, about 730 cells a group. Placement at 32 groups
-gave 35,644 instances, and the clock tree and hold repair (1,272 SRAM input
-pins and the shift paths of about 10,500 scan flops at the fast corner) are
-expected to add about 6,000, so ``GROUPS`` = 40 comes nearest the planned
-48,000 placed instances. At 40 groups, with the load enables that keep late
-decisions out of the clock gates, the scan netlist has 8,019 um2 of cells,
-about 134 um2 of taps and 7,022 um2 of macros, and 54% of the L then needs a
-box of 203.148 x 161.46 um (``scripts/size_outline.py`` on run ``r2``).
+``GROUPS`` was first set from the trial synthesis and placement (run records
+``trial-g32`` and ``trial-g40``). Synthesis gave 34,503 cells at 32 groups,
+40,289 at 40 and 46,178 at 48, about 730 cells a group, and 40 groups looked
+nearest the planned 48,000 placed instances. The load enables that keep late
+decisions out of the clock gates (run ``r2``) then added about 250 cells a
+group, and run ``r2`` placed about 51,900 cells at 40 groups before the clock
+tree and hold repair. ``GROUPS`` = 32 gives 43,317 synthesized cells and 44,594
+placed cells at detailed placement (run ``r4``), which the tree and hold repair
+bring nearest 48,000. The scan netlist then has 6,847 um2 of cells, about
+122 um2 of taps and 7,022 um2 of macros, and 54% of the L needs a box of
+194.994 x 154.98 um (``scripts/size_outline.py`` on run ``r4``), an L of
+25,904 um2.
 
 The first estimate of the outline was about 7,000 um2 of cells and 7,020 um2 of
 macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /

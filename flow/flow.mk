@@ -53,3 +53,16 @@ flow-clean:
 # any other ORFS target, such as flow-gui_floorplan or flow-elapsed
 flow-%:
 	$(ORFS) $*
+
+# hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF and a timing model a corner
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1
+	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=fast \
+	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/kittiwake_trq.gds
+	cp $(PROJECT_ROOT)/constraints/kittiwake_trq.sdc $(VIEWS_DIR)/kittiwake_trq_modes.sdc

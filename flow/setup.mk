@@ -78,3 +78,9 @@ ifneq ($(MARGIN_STAGE),)
     $(error no $(MARGIN_STAGE) row in $(MARGIN_TABLE))
   endif
 endif
+
+# The repair after global route takes on the worst fifth of the endpoints below its margin, as
+# the one after the tree does (post_cts.tcl), so that a stage ends in bounded time.
+ifeq ($(MARGIN_STAGE),grt)
+  export TNS_END_PERCENT = 20
+endif

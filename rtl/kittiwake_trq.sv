@@ -391,6 +391,7 @@ module kittiwake_trq
     .hit_valid          (hit_valid),
     .hit_response       (hit_response),
     .hit_queue_free     (hit_queue_free),
+    .miss_offered       (drain_landing || queue_head_valid),
     .miss_rsp_valid     (miss_rsp_valid),
     .miss_rsp           (miss_rsp),
     .miss_rsp_fill_time (miss_rsp_fill_time),

@@ -10,6 +10,7 @@ module ktrq_response_arbiter
   input  response_t         hit_response,
   output logic [3:0]        hit_queue_free,
 
+  input  logic              miss_offered,
   input  logic              miss_rsp_valid,
   input  response_t         miss_rsp,
   input  logic [TIME_W-1:0] miss_rsp_fill_time,
@@ -112,9 +113,12 @@ module ktrq_response_arbiter
     assign slot_read = take_miss && miss_read_slot == SLOT_W'(slot);
     assign age = time_now - fill_time;
 
+    // The late-hit decision comes from the group-table compare, too late for a gate that is
+    // clocked ahead of its flops, so the gate opens whenever a write can come to this free slot.
+    // An open gate without a write loads a slot that is not occupied.
     ktrq_clock_gate u_gate (
       .clk(clk),
-      .enable(slot_write),
+      .enable(miss_offered && !occupied && miss_write_slot == SLOT_W'(slot)),
       .test_enable(scan_en),
       .gated_clock(slot_clock)
     );

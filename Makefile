@@ -30,7 +30,7 @@ ci:
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/kittiwake_trq || status=1; \
-	for check in check-scan check-xprop check-cells check-correlation; do \
+	for check in check-scan check-xprop check-cells check-floorplan check-correlation; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -7,7 +7,7 @@ CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 CHECK_CHAINS ?= $(FLOW_RESULTS)/scan_chains.tsv
 SLVT_LIMIT ?= 35
 
-.PHONY: check-scan check-xprop check-cells
+.PHONY: check-scan check-xprop check-cells check-floorplan
 
 check-scan:
 	$(CHECKS_DIR)/scan_shift_sim.py $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -17,3 +17,6 @@ check-xprop:
 
 check-cells:
 	CHECK_DB=$(CHECK_DB) SLVT_LIMIT=$(SLVT_LIMIT) openroad -no_init -no_splash -exit $(CHECKS_DIR)/check_cells.tcl
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) REQUIRE_SCAN_CHAINS=1 openroad -no_init -no_splash -exit $(CHECKS_DIR)/check_floorplan.tcl

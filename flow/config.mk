@@ -26,10 +26,12 @@ export ADDITIONAL_LIBS += $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # outline: bounding box of the L
-# from scripts/size_outline.py on the scan floorplan of run r4 (commit 5fbbf34, GROUPS 32):
-# 6,847 um2 of cells, 122 um2 of taps and 7,022 um2 of macros give 54.0% of the L
-export BOX_WIDTH ?= 194.994
-export BOX_HEIGHT ?= 154.980
+# The box of run r4 (194.994 x 154.98 um, 54.0% of the L by scripts/size_outline.py) made
+# taller at the same area, so that the notch's corner stands about 23 um above the TLB SRAMs
+# (run r7). On the scan floorplan of r7, 6,869 um2 of cells, 129 um2 of taps and 7,022 um2 of
+# macros fill 54.1% of its L.
+export BOX_WIDTH ?= 183.168
+export BOX_HEIGHT ?= 164.970
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.35
 export TARGET_UTILIZATION = 54
@@ -59,6 +61,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 # placement effort; place-ci leaves timing-driven placement out (see flow.mk)
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
+
+# Global route may end with overflow. The routing grid's gcells are 0.57 um and the notch's
+# edges fall inside them, so a gcell that holds a walker or fill pin is blocked across the
+# edge and reads no capacity in one direction: in run r7 about 320 of the overflow left after
+# 15 passes was in such gcells, which detailed routing reaches from outside the notch.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # signals on M2-M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2

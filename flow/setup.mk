@@ -57,6 +57,10 @@ export HOLD_DELAY_CELLS = $(DELAY_CELLS)
 export CTS_BUF_LIST = $(CLOCK_BUFFERS)
 export CLOCK_INVERTERS
 
+# No non-default rule on the root nets: in run r6 global route spent 30 passes on six of them,
+# which crossed the neck between the notch and the TLB SRAMs, and then took the rule off itself.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list "$(CTS_BUF_LIST)"
+
 # layer RC: the fitted table once a routed run has set it, else the first set from the rules
 FITTED_LAYER_RC = $(SETUP_MK_DIR)/setup/layer_rc.tcl
 override export LAYER_PARASITICS_FILE = $(firstword $(wildcard $(FITTED_LAYER_RC)) $(SETUP_DIR)/layer_rc.tcl)

@@ -21,7 +21,9 @@ NOTCH_WIDTH_FRACTION = 0.40
 NOTCH_HEIGHT_FRACTION = 0.35
 CORE_INSET = 0.27  # one row at the south and north edges
 TARGET = 0.54
-ASPECT = 195.0 / 155.0
+# Taller than the first estimate's 195 x 155 um: there the notch's inner corner stood 16.4 um
+# above the TLB SRAMs, and global route overflowed in that strip (run r6). This gives about 23 um.
+ASPECT = 1.1103
 # the pending buffer stacks two 33.6 um regfiles under the notch, plus the 2 um row halo
 MIN_NOTCH_FLOOR = 2 * 33.6 + 2.0
 

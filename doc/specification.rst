@@ -305,10 +305,40 @@ tree and hold repair. ``GROUPS`` = 32 gives 43,317 synthesized cells and 44,594
 placed cells at detailed placement (run ``r4``), which the tree and hold repair
 bring nearest 48,000. The scan netlist then has 6,847 um2 of cells, about
 122 um2 of taps and 7,022 um2 of macros, and 54% of the L needs a box of
-194.994 x 154.98 um (``scripts/size_outline.py`` on run ``r4``), an L of
-25,904 um2.
+about 30,220 um2 (``scripts/size_outline.py`` on run ``r4``).
+
+That box was first drawn 194.994 x 154.98 um, near the first estimate's
+proportions. Its notch's inner corner then stood only 16.4 um above the TLB
+SRAM under it, and that strip, with the M6 tracks over the SRAM, is the only
+way between the part of the L under the notch and the rest of the block.
+Global route overflowed there (run ``r6``). The box is therefore 183.168 x
+164.97 um, the same area made taller, which gives the strip about 23 um, and
+the TLB channels are 18.63 um, so the west band keeps rows of at least 14 um.
+On the scan floorplan of run ``r7`` the cells, taps and macros fill 54.1% of
+its L of 25,904 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - value
+   * - die (bounding box)
+     - 183.168 x 164.97 um, 30,217 um2
+   * - notch
+     - 73.278 x 57.78 um at the northeast corner, from (109.89, 107.19)
+   * - L (die less notch)
+     - 25,983 um2 (core, one row inside the south and north edges: 25,904 um2)
+   * - starting utilization of the L
+     - 54.1%
 
 The first estimate of the outline was about 7,000 um2 of cells and 7,020 um2 of
 macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /
 0.54 gives about 26,000 um2 of L, or a box near 195 x 155 um, with a notch of
 about 78 x 54 um and a north part of the L of about 117 x 54 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 164cb5c (``rtl/`` unchanged since). After it, a
+change to the RTL needs a reason from a report, a review or a failing test,
+written in its commit.

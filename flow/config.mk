@@ -68,6 +68,11 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 # 15 passes was in such gcells, which detailed routing reaches from outside the notch.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# No repair between global and detailed route. With overflow left, each incremental route of that
+# repair runs the congestion passes again: in run r7 the first one had not ended after 15 minutes,
+# after 4 minutes of repair_design. The post-tree repair has met its margins by then.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # signals on M2-M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

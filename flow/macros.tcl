@@ -7,7 +7,7 @@ set core_south [expr { ceil([ord::dbu_to_microns [$core yMin]] / 0.048 - 1e-6) *
 set core_east [ord::dbu_to_microns [$core xMax]]
 
 # rows stop 2 um short of a macro, so an 18 um channel keeps 14 um rows
-set tlb_channel 18.9
+set tlb_channel 18.63
 set pending_channel 18.9
 
 proc sram_cells { master } {

@@ -1,0 +1,61 @@
+r7: the taller box, to GDS
+==========================
+
+Run r7 takes the RTL of commit 164cb5c in the outline of commit c68f2f9
+(183.168 x 164.97 um, TLB channels of 18.9 um, no non-default rule on the
+root clock nets, global route ending with overflow allowed) from synthesis to GDS at 6 threads up to the tree and 8
+after, in ``build/runs/r7``, then moved to ``build/flow`` for sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r6 (box 194.994 x 154.98)
+     - r7 (box 183.168 x 164.97)
+   * - WNS, TNS at detailed placement, flow report (ideal clocks)
+     - -127.6 ps, -244,148 ps
+     - -57.5 ps, -13,512 ps
+   * - setup endpoints below the 20 ps margin right after the tree
+     - 3,194
+     - 2,233
+   * - post-tree setup repair
+     - 1,092 s, 254 cells resized
+     - 392 s, 48 cells resized
+   * - hold buffers of the post-tree repair
+     - 4,851
+     - 5,454
+   * - after the post-tree repair (flow mode, placement parasitics)
+     - +21.7 ps setup, +13.8 ps hold
+     - +20.6 ps setup, +15.0 ps hold
+   * - placed cells after the tree, taps excluded
+     - 
+     - 52,088 (10.0% SLVT)
+   * - global route overflow
+     - about 6,000 after 60 passes, not converged
+     - 733 after 15 passes (H 14, V 11 at most)
+
+With the strip under the notch's corner widened from 16.4 to about 23 um the
+overflow left after 5, 10 and 15 passes was 1,676, 901 and 705, against about
+15,000 in r6. About 320 of what remains lies in gcells that hold walker and fill
+pins. The routing grid's gcells are 0.57 um and the notch edges fall inside
+them, so such a gcell is blocked across the edge in one direction and reads
+no capacity there (``capacity:0``); the global route's ``-grid_origin`` did not
+move the grid (same report with 0 0 and 450 30). Detailed routing reaches
+those pins from outside the notch, so global route now ends with overflow
+allowed (commit c68f2f9).
+
+The repair after global route was left out: with overflow left, its first
+incremental route had not ended after 15 minutes, and the run was restarted
+from the tree with ``SKIP_INCREMENTAL_REPAIR``.
+
+The floorplan check of CI failed on this outline: with 18.9 um TLB channels
+the band starts 15.5 um from the west edge, and the west band's rows are
+13.5 um long, under the 14 um that the floorplan rule asks for::
+
+    FAIL row ROW_0_1 at 0.000 0.270 is 13.500 um long
+    check_floorplan: 319 failures
+
+The committed flow now uses 18.63 um channels, which gives 14.04 um rows (the
+check passes on that floorplan), so the database of this run is 0.54 um off
+the committed macro placement in the TLB band, and its own floorplan check
+fails on those rows.

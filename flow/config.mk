@@ -67,6 +67,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 # edge and reads no capacity in one direction: in run r7 about 320 of the overflow left after
 # 15 passes was in such gcells, which detailed routing reaches from outside the notch.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 
 # No repair between global and detailed route. With overflow left, each incremental route of that
 # repair runs the congestion passes again: in run r7 the first one had not ended after 15 minutes,

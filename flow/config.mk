@@ -74,6 +74,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 # after 4 minutes of repair_design. The post-tree repair has met its margins by then.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed route stops after 20 passes, so that a run with overflow left still ends; whatever
+# it leaves is reported by the routing and DRC checks.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # signals on M2-M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

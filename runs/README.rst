@@ -70,4 +70,46 @@ and fill.
      - 41,257
      - usage 25.9% of M2 to M7
 
-Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`.
+   * - r4
+     - d6aa585
+     - post-tree repair, stopped
+     - -99.6 (placement), -13 (after 190 repair passes, against the 20 ps margin)
+     - -40,545 (placement)
+     - not run
+     - not run
+     - not run
+     - 44,594 (placement)
+     - 13,041 (synthesis, with macros)
+   * - r5
+     - 9f796e0
+     - clock tree, no repair
+     - -28.1 (placement, func), -153.6 (tree, before repair, func)
+     - -175,587 (tree, func)
+     - -85.2 (tree, before repair)
+     - not run
+     - not run
+     - 
+     - 
+   * - r6
+     - 164cb5c
+     - global route, did not converge
+     - -127.6 (placement), +21.7 (tree, after repair)
+     - -244,148 (placement)
+     - +13.8 (tree, after repair)
+     - about 6,000 after 60 passes
+     - not run
+     - 44,852 (placement)
+     - 
+   * - r7
+     - 164cb5c RTL, c68f2f9 outline
+     - see the record
+     - -57.5 (placement), +20.6 (tree, after repair)
+     - -13,512 (placement)
+     - +15.0 (tree, after repair)
+     - 733 after 15 passes
+     - see the record
+     - 52,088 (after the tree)
+     - 
+
+Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
+:doc:`r5`, :doc:`r6`, :doc:`r7`.

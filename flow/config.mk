@@ -62,17 +62,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
-# Global route may end with overflow. The routing grid's gcells are 0.57 um and the notch's
-# edges fall inside them, so a gcell that holds a walker or fill pin is blocked across the
-# edge and reads no capacity in one direction: in run r7 about 320 of the overflow left after
-# 15 passes was in such gcells, which detailed routing reaches from outside the notch.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+# Global route may end with overflow, and runs as the project's own step (flow/global_route.tcl,
+# called from flow.mk). The routing grid's gcells are 0.57 um and the notch's edges fall inside
+# them, so a gcell that holds a walker or fill pin is blocked across the edge and reads no
+# capacity in one direction: in run r7 about 320 of the overflow left after 15 passes was in
+# such gcells, which detailed routing reaches from outside the notch.
 
-# No repair between global and detailed route. With overflow left, each incremental route of that
-# repair runs the congestion passes again: in run r7 the first one had not ended after 15 minutes,
-# after 4 minutes of repair_design. The post-tree repair has met its margins by then.
-export SKIP_INCREMENTAL_REPAIR = 1
+# No repair between global and detailed route. With overflow left, each incremental route of the
+# flow's own step ran the congestion passes again and then dropped the routes (run r7), so the
+# project's step routes once; the post-tree repair has met its margins by then.
 
 # Detailed route stops after 20 passes, so that a run with overflow left still ends; whatever
 # it leaves is reported by the routing and DRC checks.

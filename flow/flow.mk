@@ -24,10 +24,16 @@ place:
 cts:
 	$(ORFS) cts
 
-route:
+# global route by the project's own step (flow/global_route.tcl), then the flow's later stages
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/global_route.tcl
+	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	test -s $@ && test -s $(FLOW_RESULTS)/5_1_grt.sdc
+
+route: cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
-final:
+final: route
 	$(ORFS) finish
 
 # through global placement, then the checks that CI holds it to; chains are required

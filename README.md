@@ -7,38 +7,29 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![placement of run r1, coloured by unit, SRAMs dark blue, notch hatched](runs/r1/placement.png)
+![layout of run r7, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r7/layout.png)
 
-The block is not signed off. The RTL, testbench, protocol models, constraints
-and the flow through placement are in place and pass their checks. The runs
-towards GDS (r1, r2) reached the clock tree: r1 showed clock-gate enables
-missing their check by up to 241 ps, and r2, with those gates opened on
-registered state, cut the endpoints left for repair from 908 to 70. Routing,
-GDS and the full sign-off run are not yet done, and the RTL is not frozen.
+The block is not signed off. The RTL is frozen at commit 164cb5c. Run r7
+took it through the clock tree with both margins met, and through global
+route with 733 units of overflow left near the notch's inner corner; the
+routed result and the sign-off figures are in [runs/r7.rst](runs/r7.rst).
+Open items with their figures are listed in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack at least 0 at sign-off | -4.5 ps (trial-g40), -31.7 ps (r1), -54.5 ps (r2) at detailed placement, ideal clocks; -241 ps (r1) and -175 ps (r2) right after the tree, before repair | trial-g40 (141d402), r1 (cfa8d3d), r2 (ff508fb) |
-| hold at FF, 8 ps uncertainty | slack at least 0 | not run | |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (ff508fb) |
-| hit latency | at most 6 cycles | 4 | bench `test=workload` (ff508fb) |
-| SLVT share of instances | at most 35% | 11.5% at global placement | r1 (cfa8d3d) |
-| placed instances | about 48,000 (ceiling 96,000) | 41,319 before the clock tree and hold repair | r1 (cfa8d3d) |
-| starting utilization of the L | 54% | 53.96% by `scripts/size_outline.py` for the 203.148 x 161.46 um box | r2 netlist (ff508fb), outline of 6520b3a |
-| routing overflow at a trial global route | none | 0 | trial-g40 (141d402) |
-| port budgets, constraints, taps | as the limits | early sign-off passes on the placed database | trial-g40 (141d402), CI |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% of lines and branches; mutants pass | CI checks (ff508fb) |
-| four-state control outputs after reset | no X | none in 336 edges | `make check-xprop` (ff508fb) |
-| scan shift through every chain | all eight chains | 8 chains of 1,363 to 1,364 flops shift correctly | `scripts/scan_shift_sim.py` on trial-g40 |
-| static IR drop per rail | at most 2% | not run | |
-| DRC, LVS | no error beyond a stock block's | not run | |
-| route-estimate correlation | within 5% on 500 endpoints | not run on the block | |
-| stage margins | cover the loss of the 200 worst endpoints | not run on the block | |
-
-Runs are described in [runs/](runs/README.rst). Open items with their figures
-are listed in `signoff/pending`.
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +20.6 ps after the post-tree repair (flow mode, placement parasitics, 20 ps margin met); -57.5 ps at detailed placement, ideal clocks | r7 |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +15.0 ps after the post-tree repair (15 ps margin met) | r7 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (ac53ae4) |
+| hit latency | at most 6 cycles | 4 | bench `test=workload` (ac53ae4) |
+| SLVT share of instances | at most 35% | 10.0% after the tree | r7 |
+| placed instances | about 48,000 (ceiling 96,000) | 52,088 after the tree and hold repair | r7 |
+| starting utilization of the L | 54% | 54.1% of the L in a 183.168 x 164.97 um box | r7 floorplan, `scripts/size_outline.py` counts |
+| global-route overflow | none | 733 after 15 passes, near the notch's corner | r7 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 100% of lines and branches; 90% and 90% of mutants | CI checks (c68f2f9) |
+| four-state control outputs after reset | no X | none | `make check-xprop` in CI |
+| scan shift through every chain | all eight chains | eight chains of 1,174 to 1,175 flops stitched | r7 placement |
 
 ## Using the repository
 
@@ -57,7 +48,9 @@ threads.
 | `make model` | both Murphi protocol models with rumur (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow by stage, results under `build/flow` |
 | `make place-ci` | the flow through global placement and the floorplan check |
-| `make check-scan`, `check-xprop`, `check-cells`, `check-correlation` | the project's own checks on the final run |
+| `make check-scan`, `check-xprop`, `check-cells`, `check-floorplan`, `check-correlation` | the project's own checks on the final run |
+| `make views` | the hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF, a timing model a corner |
+| `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its
 checks are not copied or wrapped here), OpenROAD-flow-scripts with OpenROAD

@@ -45,8 +45,27 @@ those pins from outside the notch, so global route now ends with overflow
 allowed (commit c68f2f9).
 
 The repair after global route was left out: with overflow left, its first
-incremental route had not ended after 15 minutes, and the run was restarted
-from the tree with ``SKIP_INCREMENTAL_REPAIR``.
+incremental route had not ended after 15 minutes. With that repair skipped, the
+flow's step still ran its incremental route after power recovery, and then
+stopped at ``estimate_parasitics -global_routing`` with ``EST-0005`` (no routes).
+Global route therefore runs as the project's own step (``flow/global_route.tcl``),
+which routes once, and the run went on from there to detailed route, capped at
+20 passes. The first pass took 18 minutes at 8 threads and left 29,412
+violations, and the second started from 35,656, so the cap would not have
+ended the route within the time left. The route was started again with
+``DETAILED_ROUTE_END_ITERATION=1`` on the command line (the committed flow keeps
+20), so that this run reaches a GDS, however dirty, for a full sign-off run.
+
+At global route the flow's estimate reads -683.3 ps of setup and -178.8 ps of
+hold. The worst path shows where: global-route parasitics put 268.7 ps on one
+leaf net of the register tree and 324.9 ps on a 50-load data net, both in the
+congested region, so the tree met at placement is skewed by the detours::
+
+    clkbuf_4_15__f_clk_core_regs/Y    452.7
+    clkbuf_leaf_9_clk_core_regs/Y     721.5   (268.7 on the net)
+    ...
+    place6942/Y (BUFx24_ASAP7_75t_L)  2163.4  (324.9 on the net)
+    -683.3   slack (VIOLATED)
 
 The floorplan check of CI failed on this outline: with 18.9 um TLB channels
 the band starts 15.5 um from the west edge, and the west band's rows are

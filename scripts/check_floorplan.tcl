@@ -243,12 +243,15 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
   set bad_layer ""
   set in_notch 0
-  while { [$shapes next $shape] } {
+  while { [$paths getNextPath $path] } {
+   while { [$paths getNextShape $path_shape] } {
+    set shape [$path_shape cget -shape]
     set layer [$shape getTechLayer]
     if { $layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $max_level } {
       set bad_layer [$layer getName]
@@ -258,6 +261,7 @@ foreach net [$block getNets] {
          && [$box yMin] < [lindex $notch 3] && [$box yMax] > $notch_y } {
       incr in_notch
     }
+   }
   }
   if { $bad_layer ne "" } {
     fail "net [$net getName] is routed on $bad_layer"

@@ -101,15 +101,15 @@ and fill.
      - 44,852 (placement)
      - 
    * - r7
-     - 164cb5c RTL, c68f2f9 outline
-     - see the record
-     - -57.5 (placement), +20.6 (tree, after repair)
-     - -13,512 (placement)
-     - +15.0 (tree, after repair)
+     - 164cb5c RTL, c68f2f9 outline, d7e2fc9 route
+     - GDS, two detailed-route passes; sign-off run
+     - -57.5 (placement), +20.6 (tree, after repair), -759 (sign-off, SS)
+     - -13,512 (placement), -2,111,000 (sign-off, SS)
+     - +15.0 (tree, after repair), -181 (sign-off, FF)
      - 733 after 15 passes
-     - see the record
-     - 52,088 (after the tree)
-     - 
+     - 12,255 router violations; 633 DRC markers beyond a stock block's
+     - 52,088
+     - 7,916 of cells (sign-off), die 30,217
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
 :doc:`r5`, :doc:`r6`, :doc:`r7`.

@@ -78,3 +78,59 @@ The committed flow now uses 18.63 um channels, which gives 14.04 um rows (the
 check passes on that floorplan), so the database of this run is 0.54 um off
 the committed macro placement in the TLB band, and its own floorplan check
 fails on those rows.
+
+Sign-off
+--------
+
+``signoff run signoff/kittiwake_trq.toml`` on this GDS (12 threads, 16.5
+minutes) ended::
+
+    SIGNOFF FAIL kittiwake_trq (not signed off): 21 passed; failed: structure, routing, drc, lvs, slack, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings
+     - pass (mutants 90% and 90%; equivalence and the RTL match with ``scan_en`` at 0)
+   * - placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, goals
+     - pass
+   * - power, ir
+     - pass: 42.1 mW on the workload (29.2 mW of it the SRAMs' stated figures), 1.02% static drop (7.1 mV)
+   * - structure
+     - fail: rsp_data[70] and rsp_data[71] constant; they are the reserved response bits, now listed under ``[[allow]]``, and ``--only structure`` passes with that
+   * - slack
+     - fail: setup func SS -759 ps (5,554 of 19,685 endpoints), hold FF -181 ps (584)
+   * - clocks
+     - fail: clock slew up to 443 ps at TT, port-register skew up to 241 ps
+   * - electrical
+     - fail: slew on 1,151 pins at SS (worst 0.828 ns)
+   * - routing
+     - fail: 11,916 router violations
+   * - drc
+     - fail: 633 markers in 15 rules that stock blocks do not break
+   * - lvs
+     - fail: 310 shorts
+   * - antenna, frozen, rebuilt, levels, faults
+     - not applicable, as the tool states
+   * - record
+     - 17 figures written to ``runs/signoff.csv``
+
+The worst setup path has the same endpoints as the worst one at global route,
+from a group-table state flop to another entry's page register through the
+compare. At global route its launch clock came about 270 ps late through one
+detoured leaf net; the sign-off path report itself was not read in detail. The routing,
+DRC and LVS markers lie around the notch's inner corner, where the overflow
+was. The project's own checks on the same run: scan shift through all eight
+chains passes on the final netlist, the four-state simulation passes, SLVT is
+10.0% of 52,088 cells, the floorplan check fails (the west rows, 21 nets with
+shapes in the notch), and correlation fails (137 of 500 endpoints beyond 5%,
+mean -4.4%, and no stage margin covers its loss). The layer RC was fitted on
+this database and committed (``flow/setup/layer_rc.tcl``). The hand-off views
+(``make views``) were not run.
+
+The cause to work on next is the congestion at the notch's inner corner: the
+group table is placed on both sides of the corner and the miss-queue ring in
+the channels on both sides of the TLB SRAM under it, so their buses cross the
+strip between the SRAM and the notch. The picture is ``r7/layout.png``.

@@ -28,6 +28,11 @@ what = "unread_input"
 names = ["req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]"]
 reason = "reserved bits of the request packet, ignored by the block"
 
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[70]", "rsp_data[71]"]
+reason = "reserved bits of the response, driven low"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

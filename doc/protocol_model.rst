@@ -220,9 +220,12 @@ The plan left the following open. Each is the rule both models check.
        pending entry, because the free map offers one next-free index a cycle.
    * - late hit against the drain for the last miss-class slot
      - The drain issues a read in cycle N only if the miss class, counting the
-       response it lands in N and a late hit written in N, still has a free
-       slot. A late hit is written only if a slot is free after the drain's
-       landing response. The output pop of the cycle is not counted.
+       response it lands in N and one slot for a miss at the head of the miss
+       queue in N, still has a free slot. The slot is kept whether or not that
+       miss is a late hit, because the late-hit decision comes from the
+       compare of the same cycle. A late hit is written only if a slot is free
+       after the drain's landing response. The output pop of the cycle is not
+       counted.
    * - drain start
      - A new group can start in the cycle the previous group's last response
        lands. With two READY groups the oldest woken goes first.
@@ -271,7 +274,15 @@ instead of one edge later, the pipeline model fails in about 1 s
 (``model_early_free``). Taking out the requeue, the DONE rule or the late
 entry free gave a deadlock, an allocation for a page the TLB holds and a free
 entry left on a list within seconds. Those three were run before the result
-register was added and have not been repeated since.
+register was added and have not been repeated since. Without the kept slot
+for a miss at the head, the pipeline model overflows the miss class within
+12,099 states, because a late hit takes the last slot in the cycle in which
+the drain issues a read whose response needs it.
+
+The model lets a late hit share the cycle with a landing drained response
+while the miss class has room for both. The RTL holds the late hit back in
+every cycle in which a drained response lands. A copy of the pipeline model
+with the RTL's rule also passed, at 755,928 states.
 
 The old free rule of DR-15, an equality test of the pass number made only
 when the group is DONE, was not shown to fail. It needs the drain held up by a
@@ -293,11 +304,11 @@ tags with wrap, since the 2-bit numbers wrap every four misses.
    * - message model
      - 1,624,759
      - 9,332,867
-     - 119 s
+     - 186 s
    * - pipeline model
-     - 743,805
-     - 6,578,712
-     - 122 s
+     - 752,883
+     - 6,650,856
+     - 170 s
 
 Not modelled
 ------------

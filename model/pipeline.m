@@ -228,7 +228,6 @@ var
   next_free: entry_t;
   have_free: boolean;
   allocated: boolean;
-  late_hit: boolean;
   refill: boolean;
   refill_group: group_t;
   b: group_t;
@@ -260,7 +259,6 @@ begin
   undefine head;
   requeue := false;
   pops := 0;
-  late_hit := false;
   allocated := false;
 
   -- output register and arbiter, hits first
@@ -339,7 +337,6 @@ begin
           pops := 1;
         endif;
       elsif o_miss_class_count + (o_drain_read.valid ? 1 : 0) < MISS_CLASS then
-        late_hit := true;
         assert o_groups[b].version = latest[head.page] "late hit returns an old translation";
         miss_class[miss_class_count].tag := head.tag;
         miss_class[miss_class_count].page := head.page;
@@ -565,7 +562,9 @@ begin
     endif;
   endif;
 
-  issue := o_miss_class_count + (o_drain_read.valid ? 1 : 0) + (late_hit ? 1 : 0) < MISS_CLASS;
+  -- any miss at the head keeps the last miss-class slot, late hit or not,
+  -- because the late-hit decision comes too late for the read
+  issue := o_miss_class_count + (o_drain_read.valid ? 1 : 0) + (o_miss_count > 0 ? 1 : 0) < MISS_CLASS;
   undefine drain_read;
   drain_read.valid := false;
   idle := !o_drain_active | (o_drain_read.valid & o_drain_read.last);

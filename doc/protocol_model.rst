@@ -139,8 +139,8 @@ result register in the same way and enters the hit class at the end of R+1.
      - end of C
    * - the next miss compared sees the new tail
      - C+1
-   * - late hit written into the miss class (needs a free slot, else the
-       miss waits at the head)
+   * - late hit written into the miss class (needs a free slot and no
+       drained response landing in C, else the miss waits at the head)
      - end of C
    * - the pass number advances for the miss leaving the compare
      - end of C
@@ -223,9 +223,10 @@ The plan left the following open. Each is the rule both models check.
        response it lands in N and one slot for a miss at the head of the miss
        queue in N, still has a free slot. The slot is kept whether or not that
        miss is a late hit, because the late-hit decision comes from the
-       compare of the same cycle. A late hit is written only if a slot is free
-       after the drain's landing response. The output pop of the cycle is not
-       counted.
+       compare of the same cycle. The output pop of the cycle is not counted.
+       Drained responses and late hits share one write port, so a late hit is
+       written only in a cycle in which no drained response lands and a slot
+       is free. Otherwise it waits at the head of the miss queue.
    * - drain start
      - A new group can start in the cycle the previous group's last response
        lands. With two READY groups the oldest woken goes first.
@@ -276,13 +277,11 @@ entry free gave a deadlock, an allocation for a page the TLB holds and a free
 entry left on a list within seconds. Those three were run before the result
 register was added and have not been repeated since. Without the kept slot
 for a miss at the head, the pipeline model overflows the miss class within
-12,099 states, because a late hit takes the last slot in the cycle in which
+19,000 states, because a late hit takes the last slot in the cycle in which
 the drain issues a read whose response needs it.
 
-The model lets a late hit share the cycle with a landing drained response
-while the miss class has room for both. The RTL holds the late hit back in
-every cycle in which a drained response lands. A copy of the pipeline model
-with the RTL's rule also passed, at 755,928 states.
+A late hit held back by a landing response while a slot is still free is
+reached within 285 states, so the shared write port is exercised.
 
 The old free rule of DR-15, an equality test of the pass number made only
 when the group is DONE, was not shown to fail. It needs the drain held up by a
@@ -304,11 +303,11 @@ tags with wrap, since the 2-bit numbers wrap every four misses.
    * - message model
      - 1,624,759
      - 9,332,867
-     - 186 s
+     - 132 s
    * - pipeline model
-     - 752,883
-     - 6,650,856
-     - 170 s
+     - 755,928
+     - 6,673,368
+     - 130 s
 
 Not modelled
 ------------

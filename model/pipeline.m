@@ -336,7 +336,9 @@ begin
           groups[b].count := o_groups[b].count + 1;
           pops := 1;
         endif;
-      elsif o_miss_class_count + (o_drain_read.valid ? 1 : 0) < MISS_CLASS then
+      -- the miss class has one write port, so a late hit waits at the head
+      -- while a drained response lands, even with a slot to spare
+      elsif !o_drain_read.valid & o_miss_class_count < MISS_CLASS then
         assert o_groups[b].version = latest[head.page] "late hit returns an old translation";
         miss_class[miss_class_count].tag := head.tag;
         miss_class[miss_class_count].page := head.page;

@@ -240,8 +240,9 @@ sized so that the scan netlist's cells, taps and macros fill 54% of the L.
      - the four TLB SRAMs as two facing pairs (MY, then R0), each pair sharing
        one channel where its ways are compared, with the way select above
    * - south and east edges under the notch
-     - the five pending-buffer SRAMs in one band, with the free map and the
-       drain beside them
+     - the five pending-buffer SRAMs, two back to back with the last TLB way
+       and three on the east edge across an 18.9 um or wider channel, with the
+       free map and the drain between them
    * - around the notch's inner corner
      - group table and age matrix, with the walk port on the notch's west
        edge and the fill input on its south edge
@@ -249,6 +250,14 @@ sized so that the scan netlist's cells, taps and macros fill 54% of the L.
 SRAMs are placed flush with the core edge, on the manufacturing grid, in R0 or
 MY only, with halos that keep rows of at least 14 um. Their pins face the
 logic that uses them. Signals use M1 to M7.
+
+The part of the L under the notch joins the rest only across the rows between
+the notch's inner corner and the SRAMs below it, and over the SRAMs on M5 to
+M7. The TLB band is therefore placed so that the corner stands over the middle
+of the second pair's channel, and the notch's edges lie on a 5.13 um grid,
+which is a multiple of the site (0.054 um), the row (0.27 um) and the global
+router's gcell (0.57 um from the die origin). An edge inside a gcell leaves the
+gcells that hold walker and fill pins without routing capacity across it.
 
 Power grid
 ----------
@@ -309,13 +318,13 @@ about 30,220 um2 (``scripts/size_outline.py`` on run ``r4``).
 
 That box was first drawn 194.994 x 154.98 um, near the first estimate's
 proportions. Its notch's inner corner then stood only 16.4 um above the TLB
-SRAM under it, and that strip, with the M6 tracks over the SRAM, is the only
-way between the part of the L under the notch and the rest of the block.
-Global route overflowed there (run ``r6``). The box is therefore 183.168 x
-164.97 um, the same area made taller, which gives the strip about 23 um, and
-the TLB channels are 18.63 um, so the west band keeps rows of at least 14 um.
-On the scan floorplan of run ``r7`` the cells, taps and macros fill 54.1% of
-its L of 25,904 um2.
+SRAM under it, and global route overflowed in that strip (run ``r6``). At
+183.168 x 164.97 um (run ``r7``) the strip was about 23 um and 733 units of
+overflow were left, about 320 of them in gcells cut by the notch's edges. The
+box is now 172.368 x 174.96 um, with the notch's edges on the 5.13 um grid,
+which gives 28.56 um of rows above the TLB SRAMs. The notch then takes 40.5%
+of the width and 35.5% of the height, and on the scan floorplan the cells,
+taps and macros fill 54.5% of its core L (``scripts/check_floorplan.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -323,13 +332,13 @@ its L of 25,904 um2.
    * - outline
      - value
    * - die (bounding box)
-     - 183.168 x 164.97 um, 30,217 um2
+     - 172.368 x 174.96 um, 30,158 um2
    * - notch
-     - 73.278 x 57.78 um at the northeast corner, from (109.89, 107.19)
+     - 69.768 x 62.1 um at the northeast corner, from (102.6, 112.86)
    * - L (die less notch)
-     - 25,983 um2 (core, one row inside the south and north edges: 25,904 um2)
+     - 25,825 um2 (core, one row inside the south and north edges: 25,751 um2)
    * - starting utilization of the L
-     - 54.1%
+     - 54.5%
 
 The first estimate of the outline was about 7,000 um2 of cells and 7,020 um2 of
 macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /

@@ -26,12 +26,13 @@ export ADDITIONAL_LIBS += $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # outline: bounding box of the L
-# The box of run r4 (194.994 x 154.98 um, 54.0% of the L by scripts/size_outline.py) made
-# taller at the same area, so that the notch's corner stands about 23 um above the TLB SRAMs
-# (run r7). On the scan floorplan of r7, 6,869 um2 of cells, 129 um2 of taps and 7,022 um2 of
-# macros fill 54.1% of its L.
-export BOX_WIDTH ?= 183.168
-export BOX_HEIGHT ?= 164.970
+# The notch's edges are on a 5.13 um grid (flow/outline.tcl), at 102.6 and 112.86 um, so
+# that its inner corner stands 28.6 um above the TLB SRAMs (23 um in run r7, 16.4 um in
+# run r6, where global route overflowed in that strip). The box makes the notch 40.5% of
+# the width and 35.5% of the height, and 14,020 um2 of cells, taps and macros (run r7's
+# scan floorplan) fill 54.4% of its L (scripts/size_outline.py).
+export BOX_WIDTH ?= 172.368
+export BOX_HEIGHT ?= 174.960
 export NOTCH_WIDTH_FRACTION = 0.40
 export NOTCH_HEIGHT_FRACTION = 0.35
 export TARGET_UTILIZATION = 54

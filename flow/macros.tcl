@@ -27,41 +27,41 @@ proc on_sites { x west } {
   return [expr { $west + floor(($x - $west) / 0.054 + 1e-6) * 0.054 }]
 }
 
-# pending buffer: columns from the east edge under the notch, each facing its
-# neighbour across a channel (R0 pins west, MY pins east), back to back otherwise
-lassign [master_size fakeregfile_128x64] regfile_width regfile_height
-set pending_columns {
-  {R0 2}
-  {MY 2}
-  {R0 1}
-}
-set regfiles [sram_cells fakeregfile_128x64]
-set x [expr { $core_east - $regfile_width }]
-set previous_orient ""
-foreach column $pending_columns {
-  lassign $column orient stack
-  if { $previous_orient == "R0" && $orient == "MY" } {
-    set x [on_sites [expr { $x - $pending_channel - $regfile_width }] $core_west]
-  } elseif { $previous_orient != "" } {
-    set x [expr { $x - $regfile_width }]
-  }
-  for { set level 0 } { $level < $stack && [llength $regfiles] > 0 } { incr level } {
-    set regfiles [lassign $regfiles name]
-    place_macro -macro_name $name -location [list $x [expr { $core_south + $level * $regfile_height }]] \
-      -orientation $orient -exact
-  }
-  set previous_orient $orient
-  set pending_west $x
-}
+source [file join [file dirname [info script]] outline.tcl]
+lassign [notch_origin $block] notch_x notch_y
+set notch_x [ord::dbu_to_microns $notch_x]
+set notch_y [ord::dbu_to_microns $notch_y]
 
-# tlb: two facing pairs (MY, channel, R0) on the south edge, west of the pending band
+# tlb: two facing pairs (MY, channel, R0) on the south edge. The notch's inner corner
+# stands over the middle of the second pair's channel, so that the logic under the notch
+# reaches the rest through that channel as well as over the SRAMs.
 lassign [master_size fakeram_256x128] ram_width ram_height
 set ways [sram_cells fakeram_256x128]
-set tlb_width [expr { 4 * $ram_width + 2 * $tlb_channel }]
-set x [on_sites [expr { $pending_west - $pending_channel - $tlb_width }] $core_west]
+set x [on_sites [expr { $notch_x - $tlb_channel / 2 - 3 * $ram_width - $tlb_channel }] $core_west]
 foreach {west_way east_way} $ways {
   place_macro -macro_name $west_way -location [list $x $core_south] -orientation MY -exact
   set x [expr { $x + $ram_width + $tlb_channel }]
   place_macro -macro_name $east_way -location [list $x $core_south] -orientation R0 -exact
   set x [expr { $x + $ram_width }]
+}
+
+# pending buffer under the notch: two regfiles back to back with the last way (MY, pins
+# east), and across the pending channel a column on the east edge (R0, pins west) of two
+# on the south edge and one flush under the notch
+lassign [master_size fakeregfile_128x64] regfile_width regfile_height
+set regfiles [sram_cells fakeregfile_128x64]
+set east_x [expr { $core_east - $regfile_width }]
+set hanging_y [expr { floor(($notch_y - $regfile_height) / 0.048 + 1e-6) * 0.048 }]
+set slots [list \
+  [list $x $core_south MY] \
+  [list $x [expr { $core_south + $regfile_height }] MY] \
+  [list $east_x $core_south R0] \
+  [list $east_x [expr { $core_south + $regfile_height }] R0] \
+  [list $east_x $hanging_y R0]]
+foreach name $regfiles slot $slots {
+  lassign $slot slot_x slot_y orient
+  place_macro -macro_name $name -location [list $slot_x $slot_y] -orientation $orient -exact
+}
+if { $east_x - $x - $regfile_width < $pending_channel } {
+  error "pending channel is [expr { $east_x - $x - $regfile_width }] um, under $pending_channel"
 }

@@ -21,11 +21,13 @@ NOTCH_WIDTH_FRACTION = 0.40
 NOTCH_HEIGHT_FRACTION = 0.35
 CORE_INSET = 0.27  # one row at the south and north edges
 TARGET = 0.54
-# Taller than the first estimate's 195 x 155 um: there the notch's inner corner stood 16.4 um
-# above the TLB SRAMs, and global route overflowed in that strip (run r6). This gives about 23 um.
-ASPECT = 1.1103
-# the pending buffer stacks two 33.6 um regfiles under the notch, plus the 2 um row halo
-MIN_NOTCH_FLOOR = 2 * 33.6 + 2.0
+# Width over height. The first estimate's 195 x 155 um left the notch's inner corner 16.4 um
+# above the TLB SRAMs, and global route overflowed in that strip (run r6); this gives 28.6 um.
+ASPECT = 0.9852
+# notch edges on a common multiple of the site, the row and the 0.57 um gcell
+NOTCH_GRID = 5.13
+# the TLB SRAMs are 84 um tall, and the corner wants 28 um of rows above them
+MIN_NOTCH_FLOOR = 84.0 + 28.0
 
 
 def on_grid(value, pitch):
@@ -33,8 +35,8 @@ def on_grid(value, pitch):
 
 
 def notch(width, height):
-    return (on_grid(width * (1 - NOTCH_WIDTH_FRACTION), SITE_WIDTH),
-            on_grid(height * (1 - NOTCH_HEIGHT_FRACTION), ROW_HEIGHT))
+    return (on_grid(width * (1 - NOTCH_WIDTH_FRACTION), NOTCH_GRID),
+            on_grid(height * (1 - NOTCH_HEIGHT_FRACTION), NOTCH_GRID))
 
 
 def l_area(width, height):

@@ -64,18 +64,15 @@ export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
 
 # Global route may end with overflow, and runs as the project's own step (flow/global_route.tcl,
-# called from flow.mk). The routing grid's gcells are 0.57 um and the notch's edges fall inside
-# them, so a gcell that holds a walker or fill pin is blocked across the edge and reads no
-# capacity in one direction: in run r7 about 320 of the overflow left after 15 passes was in
-# such gcells, which detailed routing reaches from outside the notch.
+# called from flow.mk). A few walker and fill pins sit exactly on a gcell edge at the notch,
+# and the router counts them in the notch's gcells, which have no capacity (about 10 units).
 
-# No repair between global and detailed route. With overflow left, each incremental route of the
-# flow's own step ran the congestion passes again and then dropped the routes (run r7), so the
-# project's step routes once; the post-tree repair has met its margins by then.
+# The project's step repairs design, setup and hold on global-route parasitics and routes
+# the changed nets incrementally, with congestion allowed in each route.
 
-# Detailed route stops after 20 passes, so that a run with overflow left still ends; whatever
-# it leaves is reported by the routing and DRC checks.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed route stops after 30 passes, so that a run that does not converge still ends;
+# whatever it leaves is reported by the routing and DRC checks.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # signals on M2-M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2

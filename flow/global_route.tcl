@@ -1,8 +1,9 @@
 # Global route that may end with overflow, run through the flow's run target in place of its own
 # step: that step's later incremental routes drop the routes when overflow is left (EST-0005 in
-# run r7), so this one routes once and writes the stage's results.
+# run r7), so this one allows congestion in every route it makes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source [file join [file dirname [info script]] sram_clock.tcl]
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
@@ -12,6 +13,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout input_pins} \
+  -digits 1 > $::env(REPORTS_DIR)/grt_worst_paths_pre_repair.rpt
+
+# Repair with global-route parasitics. The placement estimate of the tree stage misses long
+# and high-fanout nets by up to 230 ps (run r8 at placement), so the tree's margin alone does
+# not hold. Setup first with the delay cells barred, then hold with them freed.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_DELAY_CELLS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout input_pins} \
+  -digits 1 > $::env(REPORTS_DIR)/grt_worst_paths.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide

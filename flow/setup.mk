@@ -74,7 +74,7 @@ MARGIN_STAGE = $(strip \
   $(if $(filter do-2_1_floorplan,$(MAKECMDGOALS)),floorplan, \
   $(if $(filter do-3_%,$(MAKECMDGOALS)),place, \
   $(if $(filter do-4_1_cts,$(MAKECMDGOALS)),cts, \
-  $(if $(filter do-5_1_grt,$(MAKECMDGOALS)),grt)))))
+  $(if $(filter do-5_1_grt,$(MAKECMDGOALS))$(filter 5_1_grt,$(RUN_LOG_NAME_STEM)),grt)))))
 ifneq ($(MARGIN_STAGE),)
   export SETUP_SLACK_MARGIN := $(shell awk -F'\t' '$$1 == "$(MARGIN_STAGE)" { print $$2 }' $(MARGIN_TABLE))
   export HOLD_SLACK_MARGIN := $(shell awk -F'\t' '$$1 == "$(MARGIN_STAGE)" { print $$3 }' $(MARGIN_TABLE))

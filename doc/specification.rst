@@ -259,6 +259,11 @@ which is a multiple of the site (0.054 um), the row (0.27 um) and the global
 router's gcell (0.57 um from the die origin). An edge inside a gcell leaves the
 gcells that hold walker and fill pins without routing capacity across it.
 
+The walk pins are on the notch's west edge and the fill pins on its south edge,
+each set starting 6 um from the inner corner with ten M4 or M5 tracks (0.48 um)
+between pins. Packed four tracks apart from 1 um (run ``r8``), the 153 pins and
+their registers filled the corner, where detailed route did not converge.
+
 Power grid
 ----------
 

@@ -34,6 +34,14 @@ route: cts
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
+# Timing ECO on the routed block (flow/eco.tcl). Its result replaces 5_route.odb, so that a
+# later make final takes it. It is not yet part of make signoff: no run has used it.
+.PHONY: eco
+eco: route
+	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+
 final: route
 	$(ORFS) finish
 

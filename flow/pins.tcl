@@ -65,12 +65,13 @@ set y [pin_column $response 0 east $y $west_tracks]
 set y [pin_column $clock_reset 0 east [expr { $y + $group_gap }] $west_tracks]
 pin_column $request 0 east [expr { $y + $group_gap }] $west_tracks
 
-# walker ports on the notch's west edge and fill ports on its south edge, both
-# starting 1 um from the inner corner
+# Walker ports on the notch's west edge and fill ports on its south edge, starting 6 um
+# from the inner corner, 10 tracks apart. Packed 4 tracks apart from 1 um (run r8), all 153
+# pins and their registers sat in the corner, where detailed route did not converge.
 pin_column [port_names {walk_valid walk_enable walk_credit walk_data*}] $notch_x west \
-  [expr { $notch_y + 1.0 }] 4
+  [expr { $notch_y + 6.0 }] 10
 pin_row [port_names {fill_valid fill_ready fill_data*}] $notch_y south \
-  [expr { $notch_x + 1.0 }] 4
+  [expr { $notch_x + 6.0 }] 10
 
 # scan ports on the south edge, in the west band
 pin_row [port_names {scan_en scan_in* scan_out*}] 0 north 1.0 10

@@ -70,9 +70,9 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 # The project's step repairs design, setup and hold on global-route parasitics and routes
 # the changed nets incrementally, with congestion allowed in each route.
 
-# Detailed route stops after 7 passes. In run r8 the passes after the fourth took 6 to 7
-# minutes each on the notch's inner corner and removed about 5% of what was left there (957,
-# 835, 794); whatever remains is reported by the routing and DRC checks.
+# Detailed route stops after pass 7, the eighth. In run r8 the passes after the fourth took 6
+# to 7 minutes each on the notch's inner corner and removed about 5% of what was left there
+# (957, 835, 794); whatever remains is reported by the routing and DRC checks.
 export DETAILED_ROUTE_END_ITERATION = 7
 
 # Timing ECO on the routed block (flow/eco.tcl): setup to a 10 ps margin in at most 300

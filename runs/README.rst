@@ -111,5 +111,26 @@ and fill.
      - 52,088
      - 7,916 of cells (sign-off), die 30,217
 
+   * - r8
+     - 164cb5c RTL, 4b91f0d outline, 7aef5b3 route
+     - GDS, eight detailed-route passes; sign-off run
+     - -57.4 (placement), +26.2 (tree, after repair), -120.7 (global route, after repair), -179 (sign-off, SS)
+     - -24,578 (placement), -141,500 (sign-off, SS)
+     - +14.7 (tree, after repair), +8.7 (global route, after repair), -1.4 (sign-off, FF)
+     - 249 after 15 passes
+     - 777 router violations; 67 DRC markers beyond a stock block's
+     - 53,040
+     - 8,035 of cells (sign-off), die 30,158
+   * - trial-pins
+     - 8657797 pins on r8's netlist
+     - global route after the tree, no repair
+     - -8.3 (placement), +22.0 (tree, after repair), -38.7 (global route)
+     - -36.0 (placement)
+     - +14.2 (tree, after repair), -8.8 (global route)
+     - none
+     - not run
+     - 
+     - 
+
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`.

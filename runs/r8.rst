@@ -161,3 +161,11 @@ around them: 759 of the 790 router violations lie within 10 um of it, and the
 notch's first gcells kept wire or via shapes inside the notch, which the
 project's floorplan check fails. The timing ECO stage (``make eco``) was written in this run's
 session and was not run on it.
+
+The project's own checks on the same run: scan shift through all eight chains
+passes on the final netlist, the four-state simulation passes (336 edges), SLVT
+is 10.9% of 53,040 cells, the floorplan check fails (16 nets with shapes in the
+notch), and the correlation check fails (16 of 500 endpoints beyond 5%, mean
+-3.91%, against 137 in r7; no stage margin covers its loss, the tree's 211.7 ps
+least of all). The margin table was not changed, since r8 is not cleanly
+routed. ``make views`` was not run.

@@ -40,8 +40,8 @@ GDS; the flow figures are the flow's own estimates.
 | gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r8 sign-off |
 | four-state control outputs after reset | no X | none in 336 edges | r8, `make check-xprop` |
 | scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r8, `make check-scan` |
-| route-estimate correlation | within 5% on 500 endpoints | CORRELATION | r8, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | MARGINS | r8, `make check-correlation` |
+| route-estimate correlation | within 5% on 500 endpoints | 16 of 500 beyond 5% (mean -3.91%, worst -8.52%) | r8, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | no stage covered (losses 581, 154, 212 and 78 ps against 340, 150, 20 and 20) | r8, `make check-correlation` |
 
 ## Using the repository
 

@@ -7,21 +7,29 @@ set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# libraries of the corner
+# libraries of the corner, the five groups of each flavour with the dates that the platform's
+# lists name (the kit also holds a later SIMPLE_RVT_FF file, which the flow does not read)
 switch $corner {
   slow {
-    set pattern SS_nldm_2*.lib*
+    set code SS
   }
   fast {
-    set pattern FF_nldm_2*.lib*
+    set code FF
   }
   default {
     error "views.tcl: VIEWS_CORNER must be slow or fast, not '$corner'"
   }
 }
-set libraries [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT,RVT}_$pattern]
-if { [llength $libraries] != 12 } {
-  error "views.tcl: found [llength $libraries] $corner libraries, expected 12"
+set libraries {}
+foreach vt {LVT SLVT RVT} {
+  foreach {group file_end} {AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz
+                            INVBUF 220122.lib.gz SEQ 220123.lib} {
+    set library $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$file_end
+    if { ![file exists $library] } {
+      error "views.tcl: missing library $library"
+    }
+    lappend libraries $library
+  }
 }
 foreach library $libraries {
   read_liberty $library

@@ -70,10 +70,11 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 # The project's step repairs design, setup and hold on global-route parasitics and routes
 # the changed nets incrementally, with congestion allowed in each route.
 
-# Detailed route stops after pass 7, the eighth. In run r8 the passes after the fourth took 6
-# to 7 minutes each on the notch's inner corner and removed about 5% of what was left there
-# (957, 835, 794); whatever remains is reported by the routing and DRC checks.
-export DETAILED_ROUTE_END_ITERATION = 7
+# Detailed route stops after pass 19, the twentieth, or earlier once no violation is left. In
+# run r8, with the walker and fill pins bunched at the notch's inner corner, the passes after
+# the fourth took 6 to 7 minutes each there and removed about 5% of what was left (957, 835,
+# 794 after the sixth to eighth); that run stopped after the eighth.
+export DETAILED_ROUTE_END_ITERATION = 19
 
 # Timing ECO on the routed block (flow/eco.tcl): setup to a 10 ps margin in at most 300
 # passes, then hold to 5 ps, on extracted parasitics.

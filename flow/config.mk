@@ -76,8 +76,10 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 # 794 after the sixth to eighth); that run stopped after the eighth.
 export DETAILED_ROUTE_END_ITERATION = 19
 
-# Timing ECO on the routed block (flow/eco.tcl): setup to a 10 ps margin in at most 300
-# passes, then hold to 5 ps, on extracted parasitics.
+# Timing ECO on the routed block (flow/eco.tcl), on extracted parasitics: slew and capacitance,
+# setup to a 10 ps margin in at most 300 passes without new buffers, then hold to 5 ps; then
+# the whole block is routed again from its guides. In run r9 that routing moved the worst
+# endpoint by 42 ps: the ECO reached +10.1 ps of setup slack and the routed block -32.0 ps.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 export ECO_MAX_PASSES = 300

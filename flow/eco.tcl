@@ -1,6 +1,6 @@
 # Timing ECO on the routed block, with extracted parasitics: resize and buffer what the
-# routed timing still misses, move only the new and resized cells, and route only the nets
-# whose pins changed. Reads 5_3_fillcell.odb and writes 5_4_eco.odb.
+# routed timing still misses, move only the new and resized cells, and route the block again
+# from its guides. Reads 5_3_fillcell.odb and writes 5_4_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -19,25 +19,23 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_before.rpt
 
-# cells and their nets as routed
+# cells as routed
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" } {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  set before_nets([$inst getName]) $nets
 }
 
 remove_fillers
 global_route -start_incremental
 
-# Setup with the delay cells barred, then hold with them freed. The passes are bounded so
-# that the stage ends in a known time; whatever is left is read at sign-off.
+# Slew and capacitance first, then setup with the delay cells barred, then hold with them
+# freed. The passes are bounded so that the stage ends in a known time; whatever is left is
+# read at sign-off. Setup repair resizes, swaps flavours and pins and clones, but does not
+# buffer: its rebuffering reads the global routes, which a routed block no longer holds in
+# full (RSZ-0074 in run r9's second ECO, on a net whose route reached one of six pins).
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) -verbose
+repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) \
+  -skip_buffering -skip_buffer_removal -verbose
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_dont_use $::env(HOLD_DELAY_CELLS)
@@ -58,44 +56,45 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets whose pins changed or moved lose their wires and are routed again
-set dirty {}
+# Detailed route routes every net from its guide, whether the net has wires or not: in run
+# r9, with the wires of only the 148 changed nets destroyed, its first pass read 1,020,732
+# violations between the new routes and the old wires. So every signal net loses its wires
+# and keeps its guide, and the whole block is routed again.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [info exists before($name)]
-       && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set dirty [$net getName] 1
-    }
+  if { ![info exists before($name)]
+       || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    incr changed
   }
 }
-foreach name [array names before_nets] {
-  if { [$block findInst $name] eq "NULL" } {
-    foreach net_name $before_nets($name) {
-      set net [$block findNet $net_name]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set dirty $net_name 1
-      }
-    }
-  }
-}
-set changed 0
-foreach net_name [dict keys $dirty] {
-  set net [$block findNet $net_name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+set rerouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  incr changed
 }
-puts "ECO: [llength $locked] cells held, $changed nets routed again"
+puts "ECO: [llength $locked] cells held, $changed cells new, resized or moved, $rerouted nets routed again"
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# the stock step's arguments; the routing layers are in the database since the floorplan
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$drt_args
+
+# rerouted nets can break the antenna rule again: repair and route once more
+if { [repair_antennas] } {
+  detailed_route {*}$drt_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -34,15 +34,18 @@ route: cts
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) route
 
-# Timing ECO on the routed block (flow/eco.tcl). Its result replaces 5_route.odb, so that a
-# later make final takes it. It is not yet part of make signoff: no run has used it.
+# Timing ECO on the routed block (flow/eco.tcl), which routes the block again from its guides.
+# Its result replaces 5_route.odb, so that the flow's finish takes it.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl
+	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
 .PHONY: eco
 eco: route
-	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	test -s $(FLOW_RESULTS)/5_4_eco.odb
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_4_eco.odb
 
-final: route
+final: eco
 	$(ORFS) finish
 
 # through global placement, then the checks that CI holds it to; chains are required

@@ -263,6 +263,8 @@ The walk pins are on the notch's west edge and the fill pins on its south edge,
 each set starting 6 um from the inner corner with ten M4 or M5 tracks (0.48 um)
 between pins. Packed four tracks apart from 1 um (run ``r8``), the 153 pins and
 their registers filled the corner, where detailed route did not converge.
+Spread so (run ``r9``), global route ends without overflow and detailed route
+with one violation, an M2 line end beside the notch's west edge.
 
 Power grid
 ----------

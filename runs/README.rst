@@ -131,6 +131,16 @@ and fill.
      - not run
      - 
      - 
+   * - r9
+     - 164cb5c RTL, 8657797 pins, 62cf788 route, ECO of this record
+     - GDS, twenty detailed-route passes, ECO with a second full route; sign-off run
+     - -8.3 (placement), +22.0 (tree, after repair), +20.8 (global route, after repair), -38.5 (routed), +10.1 (ECO repair), -32.0 (sign-off, SS)
+     - -36.0 (placement), -1,518.8 (routed), -1,099.5 (sign-off, SS)
+     - +14.2 (tree, after repair), +10.1 (global route, after repair), +5.3 (sign-off)
+     - none
+     - 1 router violation; DRC and LVS pass
+     - 52,051
+     - 7,923 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`.

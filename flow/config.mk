@@ -77,10 +77,11 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export DETAILED_ROUTE_END_ITERATION = 19
 
 # Timing ECO on the routed block (flow/eco.tcl), on extracted parasitics: slew and capacitance,
-# setup to a 10 ps margin in at most 300 passes without new buffers, then hold to 5 ps; then
-# the whole block is routed again from its guides. In run r9 that routing moved the worst
-# endpoint by 42 ps: the ECO reached +10.1 ps of setup slack and the routed block -32.0 ps.
-export ECO_SETUP_MARGIN = 10
+# setup to a 45 ps margin in at most 300 passes without new buffers, then hold to 5 ps; then
+# the whole block is routed again from its guides, which moves the slack of single endpoints
+# by up to 42 ps. At 10 ps (run r9) the routed block read -32.0 ps on 137 endpoints; at 45 ps
+# (trial-eco45, on r9's routed database) -19.0 ps on 4.
+export ECO_SETUP_MARGIN = 45
 export ECO_HOLD_MARGIN = 5
 export ECO_MAX_PASSES = 300
 

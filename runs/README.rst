@@ -141,6 +141,16 @@ and fill.
      - 1 router violation; DRC and LVS pass
      - 52,051
      - 7,923 of cells (sign-off), die 30,158
+   * - trial-eco45
+     - r9's routed database, ECO at a 45 ps margin
+     - ECO with a full route, finish report; no GDS
+     - -19.0 (routed, after the ECO)
+     - -43.0 (routed, after the ECO)
+     - met
+     - none
+     - 1 router violation
+     - 
+     - 
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`.

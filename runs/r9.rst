@@ -72,8 +72,9 @@ a full route. A second attempt (variant ``corner2``, from r9's first routed
 database, with a 45 ps margin) stopped in setup repair on RSZ-0074: the
 rebuffering move reads global routes, and on a routed block one net's route
 reached one of its six pins. ``flow/eco.tcl`` now runs slew and capacitance
-repair first and leaves buffering out of the setup repair; that form was
-started again on ``corner2`` and is not part of this record.
+repair first and leaves buffering out of the setup repair; that form, run
+again on ``corner2``, is recorded in ``runs/trial-eco45.rst`` (-19.0 ps on 4
+endpoints in the finish report, no sign-off run).
 
 Sign-off
 --------

@@ -27,7 +27,7 @@ GDS; the flow figures are the flow's own estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | -32.0 ps at sign-off (137 of 19,685 endpoints); +20.8 ps after the global-route repair and +10.1 ps after the ECO's repair, in the flow | r9 |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | -32.0 ps at sign-off (137 of 19,685 endpoints); +20.8 ps after the global-route repair and +10.1 ps after the ECO's repair, in the flow; -19.0 ps on 4 endpoints in the flow's final report with the committed ECO margin of 45 ps (not signed off) | r9; trial-eco45 |
 | hold, 8 ps uncertainty | slack at least 0 | +5.3 ps at sign-off, met in both modes at every corner | r9 |
 | throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r9 sign-off, bench `test=workload` |
 | hit latency | at most 6 cycles | 4 | r9 sign-off, bench `test=workload` |

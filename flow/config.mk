@@ -85,6 +85,26 @@ export ECO_SETUP_MARGIN = 45
 export ECO_HOLD_MARGIN = 5
 export ECO_MAX_PASSES = 300
 
+# After the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
+# the same layout (flow/vt_swap.tcl), where their output keeps 15 ps of hold slack; at most ten
+# rounds. On trial-eco45's routed database one round of 39 swaps took setup from -19.0 ps on 4
+# endpoints to +16.0 ps, hold unchanged.
+export VT_SWAP_ROUNDS = 10
+export VT_SWAP_SETUP_MARGIN = 15
+export VT_SWAP_HOLD_GUARD = 15
+
+# After the tree, leaf clock buffers that stand more than 10 um from the centroid of their sinks
+# move there (flow/clock_relocate.tcl, from flow/post_cts.tcl); their drivers stay. On run r9's
+# tree, with placement parasitics, that took the clock pins over 60 ps of slew at the slow
+# corner from 202 to 10; moving every level as well gave 9, but spread the arrivals from
+# 114 to 208 ps and left hold at -61.5 ps before repair (-7.4 ps with the leaves alone).
+export CLOCK_RELOCATE_MIN_UM = 10
+export CLOCK_RELOCATE_LEAVES_ONLY = 1
+
+# Design repair works to 15% under the slew limit (0.32 ns): sign-off of run r9 read 0.33 to
+# 0.36 ns on 8 pins at SS where the flow's final report read 3 over.
+export SLEW_MARGIN = 15
+
 # signals on M2-M7, supplies on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

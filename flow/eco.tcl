@@ -1,6 +1,6 @@
 # Timing ECO on the routed block, with extracted parasitics: resize and buffer what the
 # routed timing still misses, move only the new and resized cells, and route the block again
-# from its guides. Reads 5_3_fillcell.odb and writes 5_4_eco.odb.
+# from its guides; then flavour swaps on the routed block. Reads 5_3_fillcell.odb and writes 5_4_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -95,6 +95,26 @@ if { [repair_antennas] } {
   detailed_route {*}$drt_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# The full route moves single endpoints by tens of ps. Flavour swaps take that back without a
+# new route (flow/vt_swap.tcl), on parasitics extracted from the new wires.
+source [file join [file dirname [info script]] vt_swap.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_routed.rpt
+vt_swap_setup $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_SETUP_MARGIN) $::env(VT_SWAP_HOLD_GUARD)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_after.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,3 +1,26 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/outline.tcl
+source $flow_dir/clock_relocate.tcl
+set block [ord::get_db_block]
+
+# No cell in the last 1.08 um before the edge cells on the notch's west edge. Each of run r9's
+# two full routes left one M2 line end 13 nm from the notch there, on a net that reached a cell
+# in the last sites before the edge cells. Under the notch, the rows already stop 1.08 um short.
+lassign [notch_origin $block] notch_x notch_y
+set edge $notch_x
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [string match PHY_EDGE_ROW_* [$inst getName]] && [$box xMax] == $notch_x && [$box yMin] >= $notch_y && [$box xMin] < $edge } {
+    set edge [$box xMin]
+  }
+}
+odb::dbBlockage_create $block [expr { $edge - [ord::microns_to_dbu 1.08] }] $notch_y $edge \
+  [[$block getDieArea] yMax]
+
+# leaf clock buffers to the middle of their sinks (flow/clock_relocate.tcl), then legalize
+clock_relocate
+detailed_placement
+
 # Port budgets count from the mean clock arrival, which exists only now: read the
 # constraints again with the tree built. SDC_FILE is gone by this stage, hence CONSTRAINTS_FILE.
 set ::clock_tree_built 1

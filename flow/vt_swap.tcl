@@ -1,0 +1,81 @@
+# Setup repair by flavour alone, on a routed block.
+#
+# The kit's three flavours of a cell share one layout apart from the threshold implant, so a
+# swap to the SLVT twin keeps every pin and wire where it is and needs no new route. After the
+# ECO's full route the slack of single endpoints moves by up to 64 ps (trial-eco45: +45 ps
+# before the route, -19.0 ps on 4 endpoints after it), and this pass takes back what the route
+# lost without routing again.
+#
+# Each round reads the failing endpoints (at most 500, each by its worst path) and swaps every
+# combinational cell on those paths that is not yet SLVT, whose twin is not barred, and whose
+# output has at least VT_SWAP_HOLD_GUARD ps of hold slack. Clock tree cells and registers keep
+# their flavour. Parasitics stay as extracted, since the pins do not move.
+# Margins in the constraints' time unit (ps).
+proc vt_swap_setup { max_rounds setup_margin hold_guard } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  set refused_hold 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    # Names first: a hold query or a swap updates the timing, which frees the paths.
+    set outputs [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] eq "output" } {
+          dict set outputs [get_full_name $pin] [get_full_name [$pin instance]]
+        }
+      }
+    }
+    set chosen [dict create]
+    dict for {pin_name inst_name} $outputs {
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set master [$inst getMaster]
+      if { [$master isSequential] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> stem] } {
+        continue
+      }
+      set net [[$inst getFirstOutput] getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        continue
+      }
+      set twin ${stem}_ASAP7_75t_SL
+      if { [$db findMaster $twin] eq "NULL" || [vt_swap_barred $twin] } {
+        continue
+      }
+      set hold [get_property [get_pins $pin_name] slack_min]
+      if { $hold eq "" || $hold < $hold_guard } {
+        incr refused_hold
+        continue
+      }
+      dict set chosen $inst_name $twin
+    }
+    dict for {inst_name twin} $chosen {
+      replace_cell [get_cells $inst_name] $twin
+    }
+    set this_round [dict size $chosen]
+    puts [format "vt_swap: round %d, %d failing endpoints, %d cells to SLVT" $round [llength $paths] $this_round]
+    incr swapped $this_round
+    if { $this_round == 0 } {
+      break
+    }
+  }
+  puts "vt_swap: $swapped cells to SLVT, $refused_hold refused for hold slack under $hold_guard ps"
+  return $swapped
+}
+
+proc vt_swap_barred { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}

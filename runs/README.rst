@@ -151,6 +151,16 @@ and fill.
      - 1 router violation
      - 
      - 
+   * - trial-vtswap
+     - 58f8d59 (``flow/vt_swap.tcl`` on trial-eco45's routed database)
+     - flavour swaps, finish, GDS, sign-off
+     - +16.0 (sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - none
+     - 1 router violation; DRC and LVS pass
+     - 
+     - 
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`.

@@ -92,6 +92,10 @@ export ECO_MAX_PASSES = 300
 export VT_SWAP_ROUNDS = 10
 export VT_SWAP_SETUP_MARGIN = 15
 export VT_SWAP_HOLD_GUARD = 15
+# Hold the other way: on paths within 5 ps of a hold miss, one cell a path takes its slower twin
+# where its setup slack is at least 30 ps.
+export VT_SWAP_HOLD_MARGIN = 5
+export VT_SWAP_SETUP_GUARD = 30
 
 # After the tree, leaf clock buffers that stand more than 10 um from the centroid of their sinks
 # move there (flow/clock_relocate.tcl, from flow/post_cts.tcl); their drivers stay. On run r9's

@@ -1,122 +1,149 @@
-# Timing ECO on the routed block, with extracted parasitics: resize and buffer what the
-# routed timing still misses, move only the new and resized cells, and route the block again
-# from its guides; then flavour swaps on the routed block. Reads 5_3_fillcell.odb and writes 5_4_eco.odb.
+# Timing ECO on the routed block, with extracted parasitics. Reads 5_3_fillcell.odb and writes
+# 5_4_eco.odb.
+#
+# Flavour swaps come first (flow/vt_swap.tcl): the kit's flavours of a cell share one layout,
+# so a swap needs no new route. Setup takes faster twins, hold slower ones. Only what swaps
+# cannot mend (slew or capacitance over the limit, setup or hold still short) goes to the
+# repair commands, whose new and resized cells need the whole block routed again from its
+# guides; flavour swaps then take back what that route moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 # extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_before.rpt
-
-# cells as routed
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Slew and capacitance first, then setup with the delay cells barred, then hold with them
-# freed. The passes are bounded so that the stage ends in a known time; whatever is left is
-# read at sign-off. Setup repair resizes, swaps flavours and pins and clones, but does not
-# buffer: its rebuffering reads the global routes, which a routed block no longer holds in
-# full (RSZ-0074 in run r9's second ECO, on a net whose route reached one of six pins).
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes $::env(ECO_MAX_PASSES) \
-  -skip_buffering -skip_buffer_removal -verbose
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set_dont_use $::env(HOLD_DELAY_CELLS)
-
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [info exists before($name)]
-       && [lindex $before($name) 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc eco_extract { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Detailed route routes every net from its guide, whether the net has wires or not: in run
-# r9, with the wires of only the 148 changed nets destroyed, its first pass read 1,020,732
-# violations between the new routes and the old wires. So every signal net loses its wires
-# and keeps its guide, and the whole block is routed again.
-set changed 0
+proc eco_report { name } {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "ECO: [vt_swap_electrical_violations] slew and capacitance violations"
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_$name.rpt
+}
+
+proc eco_swaps { } {
+  vt_swap_setup $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_SETUP_MARGIN) $::env(VT_SWAP_HOLD_GUARD)
+  vt_swap_hold $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_HOLD_MARGIN) $::env(VT_SWAP_SETUP_GUARD)
+}
+
+eco_extract before
+eco_report before
+
+# cells as routed, without their flavour
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists before($name)]
-       || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
-    incr changed
-  }
+  set before([$inst getName]) [list [vt_swap_stem [[$inst getMaster] getName]] [$inst getLocation] \
+    [$inst getOrient]]
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+
+eco_swaps
+eco_report swapped
+
+set setup_short [expr { [sta::worst_slack_cmd max] < 0 }]
+set hold_short [expr { [sta::worst_slack_cmd min] < 0 }]
+set electrical [vt_swap_electrical_violations]
+puts "ECO: after the swaps, setup short $setup_short, hold short $hold_short, $electrical slew and capacitance violations"
+
+if { $setup_short || $hold_short || $electrical > 0 } {
+  remove_fillers
+  global_route -start_incremental
+
+  # Slew and capacitance, then setup with the delay cells barred, then hold with them freed,
+  # each only where it is short. Setup repair works to ECO_SETUP_MARGIN, since the new route
+  # moves single endpoints by tens of ps; it resizes, swaps pins and clones but does not
+  # buffer: its rebuffering reads the global routes, which a routed block no longer holds in
+  # full (RSZ-0074 in run r9's second ECO, on a net whose route reached one of six pins).
+  set_dont_use $::env(DONT_USE_CELLS)
+  if { $electrical > 0 } {
+    repair_design_helper
   }
-}
-puts "ECO: [llength $locked] cells held, $changed cells new, resized or moved, $rerouted nets routed again"
+  if { $setup_short } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -max_passes $::env(ECO_MAX_PASSES) -skip_buffering -skip_buffer_removal -verbose
+  }
+  if { [sta::worst_slack_cmd min] < 0 } {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+  }
 
-global_route -end_incremental -allow_congestion
-# the stock step's arguments; the routing layers are in the database since the floorplan
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args OR_SEED -or_seed 1
-append_env_var drt_args OR_K -or_k 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$drt_args
+  # only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [info exists before($name)]
+         && [lindex $before($name) 0] eq [vt_swap_stem [[$inst getMaster] getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# rerouted nets can break the antenna rule again: repair and route once more
-if { [repair_antennas] } {
+  # Detailed route routes every net from its guide, whether the net has wires or not: in run
+  # r9, with the wires of only the 148 changed nets destroyed, its first pass read 1,020,732
+  # violations between the new routes and the old wires. So every signal net loses its wires
+  # and keeps its guide, and the whole block is routed again.
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists before($name)]
+         || $before($name) ne [list [vt_swap_stem [[$inst getMaster] getName]] [$inst getLocation] \
+                                 [$inst getOrient]] } {
+      incr changed
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO: [llength $locked] cells held, $changed cells new, resized or moved, $rerouted nets routed again"
+
+  global_route -end_incremental -allow_congestion
+  # the stock step's arguments; the routing layers are in the database since the floorplan
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  append_env_var drt_args dbProcessNode -db_process_node 1
+  append_env_var drt_args OR_SEED -or_seed 1
+  append_env_var drt_args OR_K -or_k 1
+  append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$drt_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# The full route moves single endpoints by tens of ps. Flavour swaps take that back without a
-# new route (flow/vt_swap.tcl), on parasitics extracted from the new wires.
-source [file join [file dirname [info script]] vt_swap.tcl]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_routed.rpt
-vt_swap_setup $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_SETUP_MARGIN) $::env(VT_SWAP_HOLD_GUARD)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_after.rpt
+  # rerouted nets can break the antenna rule again: repair and route once more
+  if { [repair_antennas] } {
+    detailed_route {*}$drt_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
+  # the new route moves single endpoints by tens of ps: swaps again, on its parasitics
+  eco_extract routed
+  eco_report routed
+  eco_swaps
+  eco_report after
+  filler_placement $::env(FILL_CELLS)
+} else {
+  puts "ECO: the swaps alone mended it; no cell moved and no net is routed again"
+}
+
 global_connect
 check_placement -verbose
 

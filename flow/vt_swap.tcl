@@ -79,3 +79,88 @@ proc vt_swap_barred { name } {
   }
   return 0
 }
+
+# Hold repair by flavour alone: on each path that misses hold by less than hold_margin, the
+# combinational cell with the most setup slack takes its next slower twin (SLVT to LVT, LVT to
+# RVT), where that slack is at least setup_guard ps. One cell a path in each round.
+proc vt_swap_hold { max_rounds hold_margin setup_guard } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $hold_margin]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set path_outputs {}
+    foreach path $paths {
+      set outputs {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] eq "output" } {
+          lappend outputs [list [get_full_name $pin] [get_full_name [$pin instance]]]
+        }
+      }
+      lappend path_outputs $outputs
+    }
+    set chosen [dict create]
+    foreach outputs $path_outputs {
+      set best ""
+      set best_slack $setup_guard
+      foreach entry $outputs {
+        lassign $entry pin_name inst_name
+        set inst [$block findInst $inst_name]
+        if { $inst eq "NULL" || [dict exists $chosen $inst_name] } {
+          continue
+        }
+        set master [$inst getMaster]
+        if { [$master isSequential] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> stem flavour] } {
+          continue
+        }
+        set net [[$inst getFirstOutput] getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+          continue
+        }
+        set twin ${stem}_ASAP7_75t_[expr { $flavour eq "SL" ? "L" : "R" }]
+        if { [$db findMaster $twin] eq "NULL" || [vt_swap_barred $twin] } {
+          continue
+        }
+        set setup [get_property [get_pins $pin_name] slack_max]
+        if { $setup ne "" && $setup >= $best_slack } {
+          set best [list $inst_name $twin]
+          set best_slack $setup
+        }
+      }
+      if { $best ne "" } {
+        dict set chosen {*}$best
+      }
+    }
+    dict for {inst_name twin} $chosen {
+      replace_cell [get_cells $inst_name] $twin
+    }
+    set this_round [dict size $chosen]
+    puts [format "vt_swap: hold round %d, %d endpoints within %s ps, %d cells to a slower flavour" \
+      $round [llength $paths] $hold_margin $this_round]
+    incr swapped $this_round
+    if { $this_round == 0 } {
+      break
+    }
+  }
+  puts "vt_swap: $swapped cells to a slower flavour for hold"
+  return $swapped
+}
+
+# Master names without their flavour, for telling a swap from a resize.
+proc vt_swap_stem { name } {
+  regsub {_ASAP7_75t_(SL|L|R)$} $name {} stem
+  return $stem
+}
+
+# Slew and capacitance violations as the timer reports them, with no margin.
+proc vt_swap_electrical_violations { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all {VIOLATED} $text]
+}

@@ -12,12 +12,16 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] vt_swap.tcl]
 
-# extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-proc eco_extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics extracted from a database on disk in a session of its own (flow/extract.tcl),
+# and read here for each corner: extraction drops the router's patch wires from the database
+# in memory, which this session writes at the end.
+set ::eco_dir [file dirname [info script]]
+proc eco_extract { name database } {
   set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  write_spef $spef
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::eco_dir extract.tcl] \
+    >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -37,7 +41,7 @@ proc eco_swaps { } {
   vt_swap_hold $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_HOLD_MARGIN) $::env(VT_SWAP_SETUP_GUARD)
 }
 
-eco_extract before
+eco_extract before $::env(RESULTS_DIR)/5_3_fillcell.odb
 eco_report before
 
 # cells as routed, without their flavour
@@ -135,7 +139,8 @@ if { $setup_short || $hold_short || $electrical > 0 } {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
   # the new route moves single endpoints by tens of ps: swaps again, on its parasitics
-  eco_extract routed
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+  eco_extract routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
   eco_report routed
   eco_swaps
   eco_report after

@@ -264,7 +264,33 @@ each set starting 6 um from the inner corner with ten M4 or M5 tracks (0.48 um)
 between pins. Packed four tracks apart from 1 um (run ``r8``), the 153 pins and
 their registers filled the corner, where detailed route did not converge.
 Spread so (run ``r9``), global route ends without overflow and detailed route
-with one violation, an M2 line end beside the notch's west edge.
+with one violation, an M2 line end beside the notch's west edge. Cells keep
+1.08 um from the edge cells on that edge, as the rows under the notch end
+1.08 um short of it; with that keep-out (run ``r10``) both detailed routes
+ended with no violation by the router's count.
+
+Clock tree
+----------
+
+The tree builder lays an H-tree over each clock's sinks. Around the notch the
+sinks of a gated clock line both arms of the L, some of its taps fall in the
+notch and are legalized to its edges, far from their sinks. After the tree,
+each leaf buffer that stands more than 10 um from the centroid of its sinks
+moves there, out of the notch (``flow/clock_relocate.tcl``); the levels above
+stay where the builder put them, since moving them too spread the arrivals
+(run ``r10``: 323 of 1,606 tree cells moved).
+
+Timing closure on the routed block
+----------------------------------
+
+The kit's flavours of a cell share one layout, so a swap between them keeps
+every pin and wire. The ECO on the routed block swaps first: cells on paths
+within 15 ps of a setup miss take their SLVT twin, and on a path within 5 ps
+of a hold miss one cell with 30 ps of setup slack takes its next slower twin.
+Only what swaps cannot mend (a slew or capacitance violation, setup or hold
+still short) goes to the repair commands, whose changes need the whole block
+routed again; the swaps then run once more (``flow/eco.tcl``,
+``flow/vt_swap.tcl``).
 
 Power grid
 ----------

@@ -161,6 +161,16 @@ and fill.
      - 1 router violation; DRC and LVS pass
      - 
      - 
+   * - r10
+     - 164cb5c RTL, r9's placement; 58f8d59 tree and route, c049d9f ECO
+     - tree again, GDS, ECO with a second full route; sign-off run
+     - +59.7 (tree, after repair), +59.5 (global route, after repair), +19.8 (routed), +30.0 (ECO swaps; sign-off, SS)
+     - 0 (routed and sign-off)
+     - +14.5 (tree), +10.1 (global route), +0.7 (routed), +0.15 (sign-off, FF)
+     - none
+     - 0 router violations in both routes; sign-off reads 35,450 router-rule violations and 18,970 DRC markers, and LVS fails, on the database that lost its patch wires in the ECO; before the ECO (r10pre) routing, DRC and LVS pass
+     - 52,061
+     - 7,929 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`.

@@ -7,43 +7,48 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r9, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r9/layout.png)
+![layout of run r10, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r10/layout.png)
 
-The block is not signed off. The RTL is frozen at commit 164cb5c. Run r9
-took it to GDS with the walker and fill pins spread along the notch's inner
-edges: global route ended without overflow, detailed route with one violation
-after twenty passes (an M2 line end beside the notch's west edge), and a timing
-ECO repaired on extracted parasitics and routed the block again. The full
-sign-off run on that GDS passes 22 checks, DRC and LVS among them, and leaves
-four open: setup at SS 32 ps short on 137 endpoints, the one routing
-violation, clock slew and port skew, and slew on 8 pins at SS. Every failing
+The block is not signed off. The RTL is frozen at commit 164cb5c. Run r10
+took it to GDS again from run r9's placement, with the leaf clock buffers
+moved to their sinks after the tree, a keep-out before the notch's west edge,
+design repair to 15% under the slew limit, and an ECO that swaps cell flavours
+on the routed block before it repairs anything that needs a new route. Global
+route ended without overflow and both detailed routes with no violation. At
+sign-off setup (+30.0 ps) and hold pass in both modes at every corner; clock
+slew (2 pins), port skew (2 registers) and slew on 4 pins at TT and 15 at FF
+are open, and routing, DRC and LVS fail because the ECO wrote its database
+after an extraction that drops the router's patch wires. The same block
+before the ECO (r10pre) passes routing, DRC and LVS. The flow now extracts in
+a session of its own; that has not yet run through a whole flow. Every failing
 item stands in `signoff/pending` with its figure, and
-[runs/r9.rst](runs/r9.rst) has the run.
+[runs/r10.rst](runs/r10.rst) has the run.
 
 ## Targets
 
-Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run r9's
+Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run r10's
 GDS; the flow figures are the flow's own estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | -32.0 ps at sign-off (137 of 19,685 endpoints); +20.8 ps after the global-route repair and +10.1 ps after the ECO's repair, in the flow; -19.0 ps on 4 endpoints in the flow's final report with the committed ECO margin of 45 ps (not signed off) | r9; trial-eco45 |
-| hold, 8 ps uncertainty | slack at least 0 | +5.3 ps at sign-off, met in both modes at every corner | r9 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r9 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r9 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 10.3% | r9, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 52,051 | r9, `make check-cells` |
-| starting utilization of the L | 54% | 54.5% of the core L in a 172.368 x 174.96 um box | r8 floorplan (the same outline in r9), `scripts/check_floorplan.tcl` |
-| global-route overflow | none | none | r9 |
-| DRC, LVS | no error beyond a stock block's | DRC and LVS pass; 1 router violation left in the database | r9 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 95.4 ps on 123 of 9,399 clock pins; 70.4 ps against 58.8 on 2 of 416 port registers | r9 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.8 mW; drop 1.40% on VDD, 1.64% on VSS | r9 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r9 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r9 sign-off |
-| four-state control outputs after reset | no X | none in 336 edges | r9, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r9, `make check-scan` |
-| route-estimate correlation | within 5% on 500 endpoints | 210 of 500 beyond 5% (mean -5.57%, worst -10.84%) | r9, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | placement covered; floorplan, tree and global route not (losses 427, 51 and 67 ps against 340, 20 and 20) | r9, `make check-correlation` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +30.0 ps at sign-off (u_miss_queue.head[53] to a ring write); r10pre, the routed block before the ECO, +19.8 ps | r10; r10pre (runs/r10.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +0.15 ps at FF, +14.6 ps at SS, met in both modes at every corner | r10 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r10 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r10 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 11.0% of 52,061 | r10, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 52,061 (+8.5%) | r10, `make check-cells` |
+| starting utilization of the L | 54% | 54.5% of the core L in a 172.368 x 174.96 um box | r10 (the floorplan of r8 and r9), `make check-floorplan` |
+| global-route overflow | none | none | r10 |
+| DRC, LVS, routing | no error beyond a stock block's | fail: 18,970 markers in 6 rules and 35,450 router-rule violations, with 11 M2 wires missing from the GDS, after the ECO lost the patch wires; r10pre passes DRC, LVS and routing (0 violations) | r10; r10pre (runs/r10.rst) |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 68.9 ps on 2 of 9,399 clock pins (r9: 95.4 ps on 123); 70.9 ps against 58.8 on 2 of 416 port registers | r10 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | slew over on 4 pins at TT (0.3217 ns) and 15 at FF (0.340 ns), none at SS; capacitance met | r10 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.20% | r10 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r10 sign-off |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r10 sign-off |
+| four-state control outputs after reset | no X | none in 336 edges | r10, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r10, `make check-scan` |
+| route-estimate correlation | within 5% on 500 endpoints | 0 of 500 beyond 5% (mean -1.25%, worst -4.37%) | r10, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | placement, tree and global route covered (losses -23.9, 42.9 and 47.8 ps against 150, 60 and 70); the floorplan not (372.6 ps against 340) | r10, `make check-correlation` |
 
 ## Using the repository
 
@@ -63,7 +68,7 @@ threads.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow by stage, results under `build/flow` |
 | `make place-ci` | the flow through global placement and the floorplan check |
 | `make check-scan`, `check-xprop`, `check-cells`, `check-floorplan`, `check-correlation` | the project's own checks on the final run |
-| `make eco` | the timing ECO on the routed block (repair, then the whole block routed again from its guides), which `make final` runs before the flow's finish; run on r9 |
+| `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
 | `make views` | the hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF, a timing model a corner in a session of its own (`flow/views.tcl` run on r8's final database; the make target itself not yet run) |
 | `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout |
 

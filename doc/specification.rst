@@ -292,6 +292,23 @@ still short) goes to the repair commands, whose changes need the whole block
 routed again; the swaps then run once more (``flow/eco.tcl``,
 ``flow/vt_swap.tcl``).
 
+Three edits on the extracted block add cells before that route
+(``flow/eco_fixes.tcl``), each for a sign-off limit that the tree and design
+repair, working on estimated wires, leave short:
+
+- port skew: the last flop of each scan chain drives its ``scan_out`` port, so
+  it is a port register too (416 in all: 400 functional and the chains' ends).
+  A leaf buffer whose port registers come more than 45 ps before the mean
+  arrival at the slow corner gets a BUFx2 ahead of its input, up to three
+  (the limit is 5% of the period, 58.8 ps);
+- clock-pin slew: a leaf with a pin over 60 ps at the slow corner gets a twin
+  of its buffer, hung from the same parent net, for the farther half of its
+  sinks (sign-off's limit is 60 ps at TT, about 0.91 of the slow corner's
+  slew);
+- data slew: a net with a pin over 288 ps (the 0.32 ns limit less 10%) is cut
+  into groups of 25 um along its loads' long side, each group but the
+  driver's own behind a BUFx6f.
+
 Power grid
 ----------
 

@@ -77,12 +77,14 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export DETAILED_ROUTE_END_ITERATION = 19
 
 # Timing ECO on the routed block (flow/eco.tcl), on extracted parasitics: slew and capacitance,
-# setup to a 45 ps margin in at most 300 passes without new buffers, then hold to 5 ps; then
+# setup to a 45 ps margin in at most 300 passes without new buffers, then hold; then
 # the whole block is routed again from its guides, which moves the slack of single endpoints
 # by up to 42 ps. At 10 ps (run r9) the routed block read -32.0 ps on 137 endpoints; at 45 ps
 # (trial-eco45, on r9's routed database) -19.0 ps on 4.
 export ECO_SETUP_MARGIN = 45
-export ECO_HOLD_MARGIN = 5
+# Hold is repaired to 12 ps before the route (10 ps reached 36 endpoints of r10's routed block,
+# 15 ps 282); at 5 ps the route left -6.0 ps (trial-ecofix).
+export ECO_HOLD_MARGIN = 12
 export ECO_MAX_PASSES = 300
 
 # After the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
@@ -96,6 +98,23 @@ export VT_SWAP_HOLD_GUARD = 15
 # where its setup slack is at least 30 ps.
 export VT_SWAP_HOLD_MARGIN = 5
 export VT_SWAP_SETUP_GUARD = 30
+
+# New cells in the ECO, before its route (flow/eco_fixes.tcl), all measured on the extracted
+# block. Port skew: a leaf buffer whose port registers come more than 45 ps before the mean at
+# the slow corner (sign-off's limit 58.8 ps, 5% of the period) gets a BUFx2 ahead of it, up to
+# three; on r10's routed block (r10pre) two leaves of the pending buffer's write clock went from
+# -71.9 ps to -37.5 ps with two each. Clock-pin slew: sign-off's limit is 60 ps at TT, which read
+# 0.91 of the slow corner's slew on r10pre's worst pin (68.2 against 75.2 ps), so a leaf with a
+# pin over 60 ps at the slow corner gets a twin of its buffer for its far half of sinks. Data
+# slew: nets with a pin over 288 ps (the 0.32 ns limit less 10%) at either corner are cut into
+# groups of 25 um, each but the driver's own behind a BUFx6f.
+export ECO_PORT_SKEW_CLOCK = clk_core
+export ECO_PORT_SKEW_PS = 45
+export ECO_PORT_SKEW_CELL = BUFx2_ASAP7_75t_L
+export ECO_CLOCK_SLEW_PS = 60
+export ECO_SLEW_LIMIT_PS = 288
+export ECO_SLEW_SPAN_UM = 25
+export ECO_SLEW_CELL = BUFx6f_ASAP7_75t_L
 
 # After the tree, leaf clock buffers that stand more than 10 um from the centroid of their sinks
 # move there (flow/clock_relocate.tcl, from flow/post_cts.tcl); their drivers stay. On run r9's

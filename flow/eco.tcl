@@ -5,12 +5,14 @@
 # so a swap needs no new route. Setup takes faster twins, hold slower ones. Only what swaps
 # cannot mend (slew or capacitance over the limit, setup or hold still short) goes to the
 # repair commands, whose new and resized cells need the whole block routed again from its
-# guides; flavour swaps then take back what that route moved.
+# guides; flavour swaps then take back what that route moved. Cells added for port skew and
+# slew (flow/eco_fixes.tcl) take the same route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] eco_fixes.tcl]
 
 # Parasitics extracted from a database on disk in a session of its own (flow/extract.tcl),
 # and read here for each corner: extraction drops the router's patch wires from the database
@@ -50,6 +52,16 @@ foreach inst [$block getInsts] {
     [$inst getOrient]]
 }
 
+# new cells for port skew, clock-pin slew and data slew (flow/eco_fixes.tcl): these need the
+# new route below
+set added [eco_port_skew $::env(ECO_PORT_SKEW_CLOCK) [lindex $::env(CORNERS) 0]]
+incr added [eco_clock_slew]
+incr added [eco_data_slew]
+puts "ECO: $added cells added for port skew, clock slew and data slew"
+# After these edits the timer's worst slack read -1,096.85 ps and its TNS -168 ns while its
+# worst path read +19.8 ps (on r10's routed block); all arrivals are found again.
+sta::arrivals_invalid
+
 eco_swaps
 eco_report swapped
 
@@ -58,7 +70,7 @@ set hold_short [expr { [sta::worst_slack_cmd min] < 0 }]
 set electrical [vt_swap_electrical_violations]
 puts "ECO: after the swaps, setup short $setup_short, hold short $hold_short, $electrical slew and capacitance violations"
 
-if { $setup_short || $hold_short || $electrical > 0 } {
+if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
   remove_fillers
   global_route -start_incremental
 
@@ -75,7 +87,9 @@ if { $setup_short || $hold_short || $electrical > 0 } {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
       -max_passes $::env(ECO_MAX_PASSES) -skip_buffering -skip_buffer_removal -verbose
   }
-  if { [sta::worst_slack_cmd min] < 0 } {
+  # hold to a margin whenever the block is routed again: the new route moves hold slack by
+  # several ps (trial-ecofix: an age-matrix shift path went to -6.0 ps at the fast corner)
+  if { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) } {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     set_dont_use $::env(HOLD_DELAY_CELLS)

@@ -37,7 +37,8 @@ route: cts
 # Timing ECO on the routed block (flow/eco.tcl), which routes the block again from its guides.
 # Its result replaces 5_route.odb, so that the flow's finish takes it.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl \
-  $(PROJECT_ROOT)/flow/vt_swap.tcl
+  $(PROJECT_ROOT)/flow/vt_swap.tcl $(PROJECT_ROOT)/flow/eco_fixes.tcl $(PROJECT_ROOT)/flow/extract.tcl \
+  $(PROJECT_ROOT)/flow/outline.tcl
 	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb

@@ -171,6 +171,26 @@ and fill.
      - 0 router violations in both routes; sign-off reads 35,450 router-rule violations and 18,970 DRC markers, and LVS fails, on the database that lost its patch wires in the ECO; before the ECO (r10pre) routing, DRC and LVS pass
      - 52,061
      - 7,929 of cells (sign-off), die 30,158
+   * - r11
+     - r10's routed block; d2035cf ECO
+     - ECO with a second full route, GDS, sign-off run
+     - +19.8 (routed), +13.1 (ECO route), +30.0 (ECO swaps; sign-off, SS)
+     - 0 (sign-off)
+     - +0.15 (sign-off, FF)
+     - none
+     - 0 router violations; sign-off passes routing, DRC and LVS
+     - 52,061
+     - 7,929 of cells (sign-off), die 30,158
+   * - trial-ecofix
+     - r10's routed block; ECO with ``flow/eco_fixes.tcl``, hold margin 5 ps
+     - ECO with new cells and a second full route, finish, GDS; no sign-off
+     - +19.8 (routed), +13.9 (ECO route), +19.0 (ECO swaps)
+     - 0
+     - -4.1 (ECO), -6.0 (final report, fast)
+     - none
+     - 1 router violation (M2 beside the notch's west edge)
+     - 
+     - 
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`.

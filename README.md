@@ -7,44 +7,42 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r10, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r10/layout.png)
+![layout of runs r10 and r11 (the same cells), flops coloured by unit, SRAMs dark blue, notch hatched](runs/r10/layout.png)
 
-The block is not signed off. The RTL is frozen at commit 164cb5c. Run r10
-took it to GDS again from run r9's placement, with the leaf clock buffers
-moved to their sinks after the tree, a keep-out before the notch's west edge,
-design repair to 15% under the slew limit, and an ECO that swaps cell flavours
-on the routed block before it repairs anything that needs a new route. Global
-route ended without overflow and both detailed routes with no violation. At
-sign-off setup (+30.0 ps) and hold pass in both modes at every corner; clock
-slew (2 pins), port skew (2 registers) and slew on 4 pins at TT and 15 at FF
-are open, and routing, DRC and LVS fail because the ECO wrote its database
-after an extraction that drops the router's patch wires. The same block
-before the ECO (r10pre) passes routing, DRC and LVS. The flow now extracts in
-a session of its own; that has not yet run through a whole flow. Every failing
+The block is not signed off. The RTL is frozen at commit 164cb5c. Run r11
+took run r10's routed block through the ECO again, now with extraction in a
+session of its own, so that the database it writes keeps the router's patch
+wires. At sign-off (SIGNOFF OPEN) routing, DRC, LVS, setup (+30.0 ps) and hold
+pass in both modes at every corner, with 26 checks passed; clock slew (2 pins
+at TT), port skew (2 of 416 port registers at SS) and slew on the loads of one
+long net (4 pins at TT, 15 at FF) are open. The ECO now adds cells for those
+three (`flow/eco_fixes.tcl`); that ran in trial-ecofix, not in r11. Every open
 item stands in `signoff/pending` with its figure, and
-[runs/r10.rst](runs/r10.rst) has the run.
+[runs/r11.rst](runs/r11.rst) has the run.
 
 ## Targets
 
-Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run r10's
-GDS; the flow figures are the flow's own estimates.
+Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run r11's
+GDS (r11 is r10's cells and routes up to the ECO, so r10's own checks and
+flow figures hold for it where a row names r10); the flow figures are the
+flow's own estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +30.0 ps at sign-off (u_miss_queue.head[53] to a ring write); r10pre, the routed block before the ECO, +19.8 ps | r10; r10pre (runs/r10.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | +0.15 ps at FF, +14.6 ps at SS, met in both modes at every corner | r10 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r10 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r10 sign-off, bench `test=workload` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +30.0 ps at sign-off (u_miss_queue.head[53] to a ring write) | r11 (runs/r11.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +0.15 ps at FF, +10.1 ps at TT, +14.6 ps at SS, met in both modes at every corner | r11 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r11 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r11 sign-off, bench `test=workload` |
 | SLVT share of instances | at most 35% | 11.0% of 52,061 | r10, `make check-cells` |
 | placed instances | about 48,000 (ceiling 96,000) | 52,061 (+8.5%) | r10, `make check-cells` |
 | starting utilization of the L | 54% | 54.5% of the core L in a 172.368 x 174.96 um box | r10 (the floorplan of r8 and r9), `make check-floorplan` |
 | global-route overflow | none | none | r10 |
-| DRC, LVS, routing | no error beyond a stock block's | fail: 18,970 markers in 6 rules and 35,450 router-rule violations, with 11 M2 wires missing from the GDS, after the ECO lost the patch wires; r10pre passes DRC, LVS and routing (0 violations) | r10; r10pre (runs/r10.rst) |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 68.9 ps on 2 of 9,399 clock pins (r9: 95.4 ps on 123); 70.9 ps against 58.8 on 2 of 416 port registers | r10 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | slew over on 4 pins at TT (0.3217 ns) and 15 at FF (0.340 ns), none at SS; capacitance met | r10 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.20% | r10 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r10 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r10 sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | pass: 0 router violations, DRC (258 rules) and LVS clean | r11 |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 68.9 ps on 2 of 9,399 clock pins (r9: 95.4 ps on 123); 70.9 ps against 58.8 on 2 of 416 port registers | r11 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | slew over on 4 pins at TT (0.3217 ns) and 15 at FF (0.340 ns), all loads of one net, none at SS; capacitance met | r11 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.20% | r11 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r11 sign-off |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r11 sign-off |
 | four-state control outputs after reset | no X | none in 336 edges | r10, `make check-xprop` |
 | scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r10, `make check-scan` |
 | route-estimate correlation | within 5% on 500 endpoints | 0 of 500 beyond 5% (mean -1.25%, worst -4.37%) | r10, `make check-correlation` |

@@ -76,3 +76,11 @@ include each scan chain's last flop, which drives its ``scan_out`` port;
 49 um. ``net7757`` runs 55 um from its BUFx24, and design repair, which plans
 on estimated wires, left it. ``flow/eco_fixes.tcl`` addresses all three; it ran
 in ``trial-ecofix`` (``runs/trial-ecofix.rst``) and in run r12, not in r11.
+
+Own checks on r11's final database (``make check-scan check-xprop check-cells
+check-floorplan check-correlation``), with the same results as r10's: 8 chains
+of 1,174 to 1,175 flops shift; no X in 336 edges; SLVT 11.0% of 52,061 placed
+cells; the floorplan check passes; correlation: 0 of the 500 worst endpoints
+beyond 5% between global-route and extracted path delay (mean -1.25%, worst
+-4.37%), and the floorplan's margin fails (372.6 ps lost against 340), the
+other stages' margins pass (-23.9, 42.9 and 47.8 ps against 150, 60 and 70).

@@ -23,9 +23,9 @@ item stands in `signoff/pending` with its figure, and
 ## Targets
 
 Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run r11's
-GDS (r11 is r10's cells and routes up to the ECO, so r10's own checks and
-flow figures hold for it where a row names r10); the flow figures are the
-flow's own estimates.
+GDS (r11 is r10's cells and routes up to the ECO: the rows that name r10 are
+flow figures of the stages that r11 did not run again); the flow figures are
+the flow's own estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,8 +33,8 @@ flow's own estimates.
 | hold, 8 ps uncertainty | slack at least 0 | +0.15 ps at FF, +10.1 ps at TT, +14.6 ps at SS, met in both modes at every corner | r11 |
 | throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r11 sign-off, bench `test=workload` |
 | hit latency | at most 6 cycles | 4 | r11 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 11.0% of 52,061 | r10, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 52,061 (+8.5%) | r10, `make check-cells` |
+| SLVT share of instances | at most 35% | 11.0% of 52,061 | r11 (as r10), `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 52,061 (+8.5%) | r11 (as r10), `make check-cells` |
 | starting utilization of the L | 54% | 54.5% of the core L in a 172.368 x 174.96 um box | r10 (the floorplan of r8 and r9), `make check-floorplan` |
 | global-route overflow | none | none | r10 |
 | DRC, LVS, routing | no error beyond a stock block's | pass: 0 router violations, DRC (258 rules) and LVS clean | r11 |
@@ -43,10 +43,10 @@ flow's own estimates.
 | power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.20% | r11 |
 | testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r11 sign-off |
 | gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r11 sign-off |
-| four-state control outputs after reset | no X | none in 336 edges | r10, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r10, `make check-scan` |
-| route-estimate correlation | within 5% on 500 endpoints | 0 of 500 beyond 5% (mean -1.25%, worst -4.37%) | r10, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | placement, tree and global route covered (losses -23.9, 42.9 and 47.8 ps against 150, 60 and 70); the floorplan not (372.6 ps against 340) | r10, `make check-correlation` |
+| four-state control outputs after reset | no X | none in 336 edges | r11 (as r10), `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r11 (as r10), `make check-scan` |
+| route-estimate correlation | within 5% on 500 endpoints | 0 of 500 beyond 5% (mean -1.25%, worst -4.37%) | r11 (as r10), `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | placement, tree and global route covered (losses -23.9, 42.9 and 47.8 ps against 150, 60 and 70); the floorplan not (372.6 ps against 340) | r11 (as r10), `make check-correlation` |
 
 ## Using the repository
 

@@ -289,8 +289,10 @@ within 15 ps of a setup miss take their SLVT twin, and on a path within 5 ps
 of a hold miss one cell with 30 ps of setup slack takes its next slower twin.
 Only what swaps cannot mend (a slew or capacitance violation, setup or hold
 still short) goes to the repair commands, whose changes need the whole block
-routed again; the swaps then run once more (``flow/eco.tcl``,
-``flow/vt_swap.tcl``).
+routed again, with hold repaired to 12 ps since the new route moves hold
+slack by several ps; the swaps then run once more, and on a hold path with no
+combinational cell to slow the launching flop takes its slower twin
+(``flow/eco.tcl``, ``flow/vt_swap.tcl``).
 
 Three edits on the extracted block add cells before that route
 (``flow/eco_fixes.tcl``), each for a sign-off limit that the tree and design
@@ -302,9 +304,11 @@ repair, working on estimated wires, leave short:
   arrival at the slow corner gets a BUFx2 ahead of its input, up to three
   (the limit is 5% of the period, 58.8 ps);
 - clock-pin slew: a leaf with a pin over 60 ps at the slow corner gets a twin
-  of its buffer, hung from the same parent net, for the farther half of its
-  sinks (sign-off's limit is 60 ps at TT, about 0.91 of the slow corner's
-  slew);
+  of its buffer, hung from the same parent net, for the group of its sinks
+  farther from the buffer when they are split in two by place (sign-off's
+  limit is 60 ps at TT, about 0.91 of the slow corner's slew; run r12, which
+  gave the twin the farther half of the sinks by distance, left one twin
+  between sinks 95 um apart);
 - data slew: a net with a pin over 288 ps (the 0.32 ns limit less 10%) is cut
   into groups of 25 um along its loads' long side, each group but the
   driver's own behind a BUFx6f.

@@ -38,9 +38,12 @@ proc eco_report { name } {
     -digits 1 > $::env(REPORTS_DIR)/eco_worst_paths_$name.rpt
 }
 
-proc eco_swaps { } {
+# registers: whether a launching flop may take a slower twin for hold (after the last route
+# only; before it, hold buffers serve)
+proc eco_swaps { registers } {
   vt_swap_setup $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_SETUP_MARGIN) $::env(VT_SWAP_HOLD_GUARD)
-  vt_swap_hold $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_HOLD_MARGIN) $::env(VT_SWAP_SETUP_GUARD)
+  vt_swap_hold $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_HOLD_MARGIN) $::env(VT_SWAP_SETUP_GUARD) \
+    $registers
 }
 
 eco_extract before $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -53,7 +56,10 @@ foreach inst [$block getInsts] {
 }
 
 # new cells for port skew, clock-pin slew and data slew (flow/eco_fixes.tcl): these need the
-# new route below
+# new route below. The incremental global route starts first, so that their nets get guides:
+# in run r12 it started after them, and the detailed route left four of their 23 nets open.
+remove_fillers
+global_route -start_incremental
 set added [eco_port_skew $::env(ECO_PORT_SKEW_CLOCK) [lindex $::env(CORNERS) 0]]
 incr added [eco_clock_slew]
 incr added [eco_data_slew]
@@ -62,7 +68,7 @@ puts "ECO: $added cells added for port skew, clock slew and data slew"
 # worst path read +19.8 ps (on r10's routed block); all arrivals are found again.
 sta::arrivals_invalid
 
-eco_swaps
+eco_swaps 0
 eco_report swapped
 
 set setup_short [expr { [sta::worst_slack_cmd max] < 0 }]
@@ -71,9 +77,6 @@ set electrical [vt_swap_electrical_violations]
 puts "ECO: after the swaps, setup short $setup_short, hold short $hold_short, $electrical slew and capacitance violations"
 
 if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
-  remove_fillers
-  global_route -start_incremental
-
   # Slew and capacitance, then setup with the delay cells barred, then hold with them freed,
   # each only where it is short. Setup repair works to ECO_SETUP_MARGIN, since the new route
   # moves single endpoints by tens of ps; it resizes, swaps pins and clones but does not
@@ -156,10 +159,11 @@ if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
   eco_extract routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
   eco_report routed
-  eco_swaps
+  eco_swaps 1
   eco_report after
   filler_placement $::env(FILL_CELLS)
 } else {
+  filler_placement $::env(FILL_CELLS)
   puts "ECO: the swaps alone mended it; no cell moved and no net is routed again"
 }
 

@@ -238,11 +238,63 @@ proc eco_port_skew { clock corner } {
   return $added
 }
 
+# The sinks {distance iterm x y} in two groups by place (two-means from the two sinks farthest
+# apart, ten rounds); returns the group whose centroid is farther from the buffer. Run r12 took
+# the half of the sinks farthest from the buffer instead, and on a leaf with sinks on both arms
+# of the L its twin stood between two sinks 95 um apart (85.0 ps at the slow corner).
+proc eco_far_cluster { sinks } {
+  if { [llength $sinks] < 2 } {
+    return {}
+  }
+  set best -1
+  foreach a $sinks {
+    foreach b $sinks {
+      set d [expr { abs([lindex $a 2] - [lindex $b 2]) + abs([lindex $a 3] - [lindex $b 3]) }]
+      if { $d > $best } {
+        set best $d
+        set centres [list [lrange $a 2 3] [lrange $b 2 3]]
+      }
+    }
+  }
+  for { set round 0 } { $round < 10 } { incr round } {
+    set groups [list {} {}]
+    foreach sink $sinks {
+      lassign $sink d iterm x y
+      set d0 [expr { abs($x - [lindex $centres 0 0]) + abs($y - [lindex $centres 0 1]) }]
+      set d1 [expr { abs($x - [lindex $centres 1 0]) + abs($y - [lindex $centres 1 1]) }]
+      set k [expr { $d1 < $d0 ? 1 : 0 }]
+      lset groups $k [concat [lindex $groups $k] [list $sink]]
+    }
+    set next {}
+    foreach group $groups {
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        set sx [expr { $sx + [lindex $sink 2] }]
+        set sy [expr { $sy + [lindex $sink 3] }]
+      }
+      lappend next [list [expr { $sx / max(1, [llength $group]) }] [expr { $sy / max(1, [llength $group]) }]]
+    }
+    set centres $next
+  }
+  # the group farther from the buffer: the larger mean distance
+  set means {}
+  foreach group $groups {
+    set total 0.0
+    foreach sink $group {
+      set total [expr { $total + [lindex $sink 0] }]
+    }
+    lappend means [expr { [llength $group] ? $total / [llength $group] : -1 }]
+  }
+  return [lindex $groups [expr { [lindex $means 1] > [lindex $means 0] ? 1 : 0 }]]
+}
+
 # Clock-pin slew. Sign-off holds clock pins to 60 ps at the typical corner; this flow has the
 # slow and the fast ones. A leaf net with a pin over ECO_CLOCK_SLEW_PS (the worst of the two
-# corners) gets a twin of its buffer, driven from the same parent net and placed at the centroid
-# of the half of the sinks farthest from the buffer, which it then drives. Run r10: one leaf of
-# the miss queue's ring clock spanned 49 um and read 68.9 ps at TT on its far pins.
+# corners) gets a twin of its buffer, driven from the same parent net and placed at the
+# centroid of the group of sinks farther from the buffer (eco_far_cluster), which it then
+# drives. Run r10: one leaf of the miss queue's ring clock spanned 49 um and read 68.9 ps at TT
+# on its far pins.
 proc eco_clock_slew { } {
   set block [ord::get_db_block]
   set limit $::env(ECO_CLOCK_SLEW_PS)
@@ -282,8 +334,7 @@ proc eco_clock_slew { } {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list [expr { abs($x - $bx) + abs($y - $by) }] $iterm $x $y]
     }
-    set sinks [lsort -real -decreasing -index 0 $sinks]
-    set far [lrange $sinks 0 [expr { [llength $sinks] / 2 - 1 }]]
+    set far [eco_far_cluster $sinks]
     if { [llength $far] == 0 } {
       continue
     }

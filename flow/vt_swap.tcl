@@ -82,8 +82,12 @@ proc vt_swap_barred { name } {
 
 # Hold repair by flavour alone: on each path that misses hold by less than hold_margin, the
 # combinational cell with the most setup slack takes its next slower twin (SLVT to LVT, LVT to
-# RVT), where that slack is at least setup_guard ps. One cell a path in each round.
-proc vt_swap_hold { max_rounds hold_margin setup_guard } {
+# RVT), where that slack is at least setup_guard ps. One cell a path in each round. With
+# registers set, a path with no such cell (none, or all of them RVT already) has its launching
+# flop take the slower twin instead, on the same setup guard: after the ECO's last route no
+# hold buffer can go in without another route (run r12's routed block read -0.17 ps on a scan
+# path through an RVT hold buffer; its launching flop to RVT gave +5.67 ps).
+proc vt_swap_hold { max_rounds hold_margin setup_guard { registers 0 } } {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
@@ -99,7 +103,8 @@ proc vt_swap_hold { max_rounds hold_margin setup_guard } {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if { [get_property $pin direction] eq "output" } {
-          lappend outputs [list [get_full_name $pin] [get_full_name [$pin instance]]]
+          lappend outputs [list [get_full_name $pin] [get_full_name [$pin instance]] \
+                             [sta::sta_to_db_inst [$pin instance]]]
         }
       }
       lappend path_outputs $outputs
@@ -108,14 +113,25 @@ proc vt_swap_hold { max_rounds hold_margin setup_guard } {
     foreach outputs $path_outputs {
       set best ""
       set best_slack $setup_guard
+      set fallback ""
       foreach entry $outputs {
-        lassign $entry pin_name inst_name
-        set inst [$block findInst $inst_name]
-        if { $inst eq "NULL" || [dict exists $chosen $inst_name] } {
+        lassign $entry pin_name inst_name inst
+        if { [dict exists $chosen $inst_name] } {
           continue
         }
         set master [$inst getMaster]
-        if { [$master isSequential] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> stem flavour] } {
+        if { ![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> stem flavour] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          if { $registers && $fallback eq "" } {
+            set twin ${stem}_ASAP7_75t_[expr { $flavour eq "SL" ? "L" : "R" }]
+            set setup [get_property [get_pins $pin_name] slack_max]
+            if { [$db findMaster $twin] ne "NULL" && ![vt_swap_barred $twin]
+                 && $setup ne "" && $setup >= $setup_guard } {
+              set fallback [list $inst_name $twin]
+            }
+          }
           continue
         }
         set net [[$inst getFirstOutput] getNet]
@@ -134,6 +150,8 @@ proc vt_swap_hold { max_rounds hold_margin setup_guard } {
       }
       if { $best ne "" } {
         dict set chosen {*}$best
+      } elseif { $fallback ne "" } {
+        dict set chosen {*}$fallback
       }
     }
     dict for {inst_name twin} $chosen {

@@ -191,6 +191,17 @@ and fill.
      - 1 router violation (M2 beside the notch's west edge)
      - 
      - 
+   * - r12
+     - r10's routed block; 53fd71a ECO, then the last hold swap by hand
+     - ECO with new cells and a second full route, GDS, sign-off run
+     - +19.8 (routed), +17.1 (ECO route; sign-off, SS)
+     - 0
+     - -0.17 (ECO route), +5.7 (after the flop swap; sign-off, FF)
+     - none
+     - 0 router violations; sign-off: 4 new nets open (no guide), routing,
+       LVS and parasitics fail
+     - 52,153
+     - 7,938 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`.

@@ -16,9 +16,15 @@ wires. At sign-off (SIGNOFF OPEN) routing, DRC, LVS, setup (+30.0 ps) and hold
 pass in both modes at every corner, with 26 checks passed; clock slew (2 pins
 at TT), port skew (2 of 416 port registers at SS) and slew on the loads of one
 long net (4 pins at TT, 15 at FF) are open. The ECO now adds cells for those
-three (`flow/eco_fixes.tcl`); that ran in trial-ecofix, not in r11. Every open
-item stands in `signoff/pending` with its figure, and
-[runs/r11.rst](runs/r11.rst) has the run.
+three (`flow/eco_fixes.tcl`); that ran in trial-ecofix and in run r12, not in
+r11. At r12's sign-off electrical, slack and port skew pass, clock-pin slew
+reads 72.9 ps on one pin, and four of the ECO's new nets are open (routing,
+LVS and parasitics fail): those cells were added before the incremental
+global route started, so their nets had no guide. The ECO now starts that
+route first, and the twin clock buffers take a group of sinks split by place;
+neither has run through a whole ECO. Every open item of r11 stands in
+`signoff/pending` with its figure; [runs/r11.rst](runs/r11.rst) and
+[runs/r12.rst](runs/r12.rst) have the runs.
 
 ## Targets
 

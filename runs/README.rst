@@ -202,6 +202,20 @@ and fill.
        LVS and parasitics fail
      - 52,153
      - 7,938 of cells (sign-off), die 30,158
+   * - r13
+     - ed61050, from an empty build folder
+     - the whole flow with ``make final`` (synthesis to GDS, ECO with new
+       cells and a second full route); sign-off run
+     - -3.9 (placement), +62.6 (tree, after repair), +70.8 (global route,
+       after repair), +10.5 (routed), +11.7 (ECO swaps), +0.19 (sign-off, SS)
+     - 0 (tree to sign-off)
+     - +15.0 (tree), +10.0 (global route), -2.7 (routed), +1.65 (ECO;
+       sign-off, FF)
+     - none
+     - 0 router violations in both routes; sign-off passes routing, DRC and
+       LVS
+     - 52,117
+     - 7,932 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`.

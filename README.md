@@ -7,52 +7,49 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of runs r10 and r11 (the same cells), flops coloured by unit, SRAMs dark blue, notch hatched](runs/r10/layout.png)
+![layout of run r13, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r13/layout.png)
 
-The block is not signed off. The RTL is frozen at commit 164cb5c. Run r11
-took run r10's routed block through the ECO again, now with extraction in a
-session of its own, so that the database it writes keeps the router's patch
-wires. At sign-off (SIGNOFF OPEN) routing, DRC, LVS, setup (+30.0 ps) and hold
-pass in both modes at every corner, with 26 checks passed; clock slew (2 pins
-at TT), port skew (2 of 416 port registers at SS) and slew on the loads of one
-long net (4 pins at TT, 15 at FF) are open. The ECO now adds cells for those
-three (`flow/eco_fixes.tcl`); that ran in trial-ecofix and in run r12, not in
-r11. At r12's sign-off electrical, slack and port skew pass, clock-pin slew
-reads 72.9 ps on one pin, and four of the ECO's new nets are open (routing,
-LVS and parasitics fail): those cells were added before the incremental
-global route started, so their nets had no guide. The ECO now starts that
-route first, and the twin clock buffers take a group of sinks split by place;
-neither has run through a whole ECO. Every open item of r11 stands in
-`signoff/pending` with its figure; [runs/r11.rst](runs/r11.rst) and
-[runs/r12.rst](runs/r12.rst) have the runs.
+The sign-off command passes on run r13 (SIGNOFF PASS, 28 checks), but the
+block is not signed off: the project's correlation check fails on that run.
+The RTL is frozen at commit 164cb5c. Run r13 is the whole flow from an empty
+build folder with `make final`, synthesis to GDS with the ECO, followed by
+the sign-off command and the project's own checks, as `make signoff` runs
+them. Setup passes by 0.19 ps at SS, on the request valid input, whose path
+carries two hold delay cells, and hold passes by 1.65 ps at FF. Clock slew,
+port skew and slew, open in run r11, pass after the ECO's new cells. The
+correlation check finds 50 of the 500 worst endpoints beyond 5% between
+global-route and extracted path delay, a 73.6 ps loss from global route
+against its 70 ps margin, and a 365.7 ps loss from the floorplan against
+340 ps. The placed count is 8.6% over the plan's 48,000. Each of these stands
+in `signoff/pending` with its figure, and [runs/r13.rst](runs/r13.rst) has
+the run.
 
 ## Targets
 
-Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run r11's
-GDS (r11 is r10's cells and routes up to the ECO: the rows that name r10 are
-flow figures of the stages that r11 did not run again); the flow figures are
-the flow's own estimates.
+Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
+r13's GDS. The flow figures are the flow's own estimates, and the figures of
+the project's checks name their make target.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +30.0 ps at sign-off (u_miss_queue.head[53] to a ring write) | r11 (runs/r11.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | +0.15 ps at FF, +10.1 ps at TT, +14.6 ps at SS, met in both modes at every corner | r11 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r11 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r11 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 11.0% of 52,061 | r11 (as r10), `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 52,061 (+8.5%) | r11 (as r10), `make check-cells` |
-| starting utilization of the L | 54% | 54.5% of the core L in a 172.368 x 174.96 um box | r10 (the floorplan of r8 and r9), `make check-floorplan` |
-| global-route overflow | none | none | r10 |
-| DRC, LVS, routing | no error beyond a stock block's | pass: 0 router violations, DRC (258 rules) and LVS clean | r11 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 68.9 ps on 2 of 9,399 clock pins (r9: 95.4 ps on 123); 70.9 ps against 58.8 on 2 of 416 port registers | r11 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | slew over on 4 pins at TT (0.3217 ns) and 15 at FF (0.340 ns), all loads of one net, none at SS; capacitance met | r11 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.20% | r11 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r11 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r11 sign-off |
-| four-state control outputs after reset | no X | none in 336 edges | r11 (as r10), `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r11 (as r10), `make check-scan` |
-| route-estimate correlation | within 5% on 500 endpoints | 0 of 500 beyond 5% (mean -1.25%, worst -4.37%) | r11 (as r10), `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | placement, tree and global route covered (losses -23.9, 42.9 and 47.8 ps against 150, 60 and 70); the floorplan not (372.6 ps against 340) | r11 (as r10), `make check-correlation` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +0.19 ps at sign-off (`req_valid` to `u_request_in.req_ready`) | r13 (runs/r13.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +1.65 ps at FF, +11.6 ps at TT, +15.5 ps at SS, met in both modes at every corner | r13 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r13 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r13 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 11.2% of 52,117 | r13, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 52,117 (+8.6%) | r13, `make check-cells` |
+| starting utilization of the L | 54% | 54.49% of the core L in a 172.368 x 174.96 um box | r13, `make check-floorplan` |
+| global-route overflow | none | none | r13 |
+| DRC, LVS, routing | no error beyond a stock block's | pass: 0 router violations, DRC (258 rules) and LVS clean | r13 |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 44.8 ps on 9,399 clock pins; 41.9 ps at SS on 416 port registers | r13 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met: worst slew 0.298 ns at FF | r13 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.13% VDD, 1.01% VSS | r13 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r13 sign-off |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r13 sign-off |
+| four-state control outputs after reset | no X | none in 336 edges | r13, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r13, `make check-scan` |
+| route-estimate correlation | within 5% on 500 endpoints | not met: 50 of 500 beyond 5% (mean -2.09%, worst -13.20%, on a path that the ECO changed after global route) | r13, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | placement and tree covered (losses -21.8 and 41.4 ps against 150 and 60); global route not (73.6 against 70) and the floorplan not (365.7 against 340) | r13, `make check-correlation` |
 
 ## Using the repository
 

@@ -401,7 +401,14 @@ Capacities
      - ``GROUPS`` (32), in four banks of ``GROUPS``/4
    * - pending requests
      - 256
+   * - misses queued ahead of the group table
+     - 15
    * - walk credits held
      - 15
    * - hit response queue
      - 8
+
+Lookups that miss and wait for a walk hold a pending entry each, and further
+misses wait in the miss queue once every entry is taken. While the walker
+returns no fill, the block therefore takes 271 such lookups (256 pending and
+15 queued) before ``req_ready`` stays 0.

@@ -399,6 +399,39 @@ macros (four 16.72 x 84 um and five 8.36 x 33.6 um), so (7,000 + 7,020) /
 0.54 gives about 26,000 um2 of L, or a box near 195 x 155 um, with a notch of
 about 78 x 54 um and a north part of the L of about 117 x 54 um.
 
+Mutants
+-------
+
+The sign-off command's mutants check draws 30 mutants of the frozen RTL, 20
+of them in control logic. With the capacity check of the bank run (the block
+takes 271 lookups while the walker holds every walk), 27 and 20 are caught
+(``make mutants`` after run r13).
+The two free-map mutants of the pending buffer (``first_found``) were caught
+only by that check, since each leaves one pair of entries unused and the
+responses correct. The three that survive change nothing that the ports show
+in function mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``u_miss_queue.g_held[1].held_miss[78]`` stuck at 1
+     - bit 0 of the access type, which is stored with the request and
+       reaches no output
+   * - bit 0 of the bank fold inverted in ``u_miss_queue.incoming``
+     - every bank decision uses that one value, so banks 0 and 1, and 2 and
+       3, swap names; only the order of two held misses ready in one cycle
+       changes, and that order is free
+   * - ``u_group_table.g_entry[17].list_head[7]`` stuck at 1 on the hold
+       input
+     - the register's clock gate opens only while the group is free, the
+       allocating edge writes the whole field, and a free group's list head
+       is never read
+
+Note that the access type is stored in each held slot and pending entry but
+no response or walk carries it. It stays, as the RTL is frozen.
+
 RTL freeze
 ----------
 

@@ -152,5 +152,8 @@ the ECO's twin clock buffers were not read. Either reading counts the ECO's edit
 estimate error, but the figure is the one that the check defines, and it
 stands as a miss in ``signoff/pending``.
 
-Not run on r13: ``make views`` (the hand-off views; below, if it ran), and no
-DRC window beyond the 65 that the command drew.
+``make views`` wrote the hand-off views of r13's final database in 5
+minutes, one corner a session. The slow session read setup +0.19 ps and hold
++15.53 ps, the fast one setup +294.27 ps and hold +1.65 ps, the figures of
+sign-off. The DRC deck ran on the 65 windows that the command drew, and no
+other window was checked.

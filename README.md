@@ -44,7 +44,7 @@ the project's checks name their make target.
 | clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 44.8 ps on 9,399 clock pins; 41.9 ps at SS on 416 port registers | r13 |
 | slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met: worst slew 0.298 ns at FF | r13 |
 | power, IR drop | IR drop at most 2% (power has no limit) | 41.7 mW; drop 1.13% VDD, 1.01% VSS | r13 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 90% of mutants | r13 sign-off |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (27 of 30, 20 of 20; the three survivors are in doc/specification.rst) | r13 sign-off (bench, coverage); `make mutants` with the bank run's capacity check, after r13 (r13's sign-off read 90% and 90%) |
 | gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r13 sign-off |
 | four-state control outputs after reset | no X | none in 336 edges | r13, `make check-xprop` |
 | scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r13, `make check-scan` |
@@ -70,7 +70,7 @@ threads.
 | `make place-ci` | the flow through global placement and the floorplan check |
 | `make check-scan`, `check-xprop`, `check-cells`, `check-floorplan`, `check-correlation` | the project's own checks on the final run |
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
-| `make views` | the hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF, a timing model a corner in a session of its own (`flow/views.tcl` run on r8's final database; the make target itself not yet run) |
+| `make views` | the hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF, a timing model a corner in a session of its own (`flow/views.tcl`; on run r13's final database it took 5 minutes, and its slow session read setup +0.19 ps and hold +15.53 ps, its fast one +294.27 and +1.65 ps, as sign-off did) |
 | `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its

@@ -21,6 +21,9 @@ odb::dbBlockage_create $block [expr { $edge - [ord::microns_to_dbu 1.08] }] $not
 clock_relocate
 detailed_placement
 
+# scan chains in clock-leaf order, before any hold buffer
+source $flow_dir/scan_reorder.tcl
+
 # Port budgets count from the mean clock arrival, which exists only now: read the
 # constraints again with the tree built. SDC_FILE is gone by this stage, hence CONSTRAINTS_FILE.
 set ::clock_tree_built 1

@@ -85,6 +85,9 @@ export ECO_SETUP_MARGIN = 45
 # Hold is repaired to 12 ps before the route (10 ps reached 36 endpoints of r10's routed block,
 # 15 ps 282); at 5 ps the route left -6.0 ps (trial-ecofix).
 export ECO_HOLD_MARGIN = 12
+# Hold buffers keep 20 ps of setup slack on their paths, in the ECO's view: sign-off read
+# 11.5 ps less than the ECO's own extraction on r13's worst path.
+export ECO_HOLD_SETUP_GUARD = 20
 export ECO_MAX_PASSES = 300
 
 # After the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has

@@ -91,10 +91,12 @@ if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
       -max_passes $::env(ECO_MAX_PASSES) -skip_buffering -skip_buffer_removal -verbose
   }
   # hold to a margin whenever the block is routed again: the new route moves hold slack by
-  # several ps (trial-ecofix: an age-matrix shift path went to -6.0 ps at the fast corner)
+  # several ps (trial-ecofix: an age-matrix shift path went to -6.0 ps at the fast corner).
+  # No hold buffer may take a path's setup slack under the guard: in run r13 one HB4xp67 on
+  # req_valid left the request path 0.19 ps at sign-off.
   if { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) } {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_GUARD) -verbose
     set_dont_use $::env(HOLD_DELAY_CELLS)
   }
 

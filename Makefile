@@ -25,11 +25,13 @@ coverage:
 ci:
 	scripts/ci.sh
 
-# the whole block from a clean checkout: flow to GDS, sign-off, own checks
+# the whole block from a clean checkout: flow to GDS, sign-off, own checks; a run of record
+# adds SIGNOFF_RECORD=--record, which writes runs/signoff.csv
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/kittiwake_trq || status=1; \
+	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/kittiwake_trq || status=1; \
 	for check in check-scan check-xprop check-cells check-floorplan check-correlation; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

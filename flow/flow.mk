@@ -1,7 +1,9 @@
 # stages of the ORFS flow, results under build/flow
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-NUM_CORES ?= 8
+# Route and repair results depend on the thread count, so the runs of record use this one
+# (runs/r14 on). CI passes its own for the flow through placement.
+NUM_CORES = 12
 FLOW_VARIANT ?= base
 FLOW_WORK ?= $(PROJECT_ROOT)/build/flow
 

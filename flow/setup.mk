@@ -18,7 +18,13 @@ ifneq ($(SETUP_CURRENT),yes)
     $(error technology set-up failed, see $(SETUP_DIR)/make_setup.log)
   endif
 endif
-include $(SETUP_DIR)/cells.mk
+# The flow reads the committed cell lists, which must equal what the generator makes from the
+# installed kit.
+COMMITTED_CELLS = $(SETUP_MK_DIR)/setup/cells.mk
+ifneq ($(shell cmp -s $(COMMITTED_CELLS) $(SETUP_DIR)/cells.mk && echo same),same)
+  $(error $(COMMITTED_CELLS) differs from $(SETUP_DIR)/cells.mk, which flow/setup/make_setup.tcl made from the installed kit)
+endif
+include $(COMMITTED_CELLS)
 export NON_SCAN_FLOPS SCAN_FLOPS
 
 # constraints: the flow times func with scan_en free, so that shift paths get hold repair too

@@ -216,7 +216,12 @@ much earlier than their data. Gates whose exact decision comes out of the
 group-table compare (the miss-queue head, ring and held slots, and the
 group-table entries) therefore open on registered state alone, and the
 decision is a load enable in the data path (run record ``r1``). Every flop is a scan flop
-(``SDFHx*``), in eight chains stitched by placement. The clock tree is built
+(``SDFHx*``), in eight chains stitched by placement. Once the tree is built,
+each chain is put in clock-leaf order, so that the flops of one leaf follow
+each other and only the shift paths between leaves carry skew
+(``flow/scan_reorder.tcl``). In run ``r13``, stitched by place alone, 5,018
+of the 5,581 delay cells of the tree's hold repair were on shift paths. The
+clock tree is built
 from a list of mid-drive buffers and inverters, with the SRAM clock pins
 balanced to the flops that face them.
 
@@ -312,6 +317,55 @@ repair, working on estimated wires, leave short:
 - data slew: a net with a pin over 288 ps (the 0.32 ns limit less 10%) is cut
   into groups of 25 um along its loads' long side, each group but the
   driver's own behind a BUFx6f.
+
+Stage margins
+-------------
+
+Each stage repairs setup to its margin (``flow/setup/margins.tsv``), which
+must cover the slack that the stage's 200 worst endpoints lose by sign-off.
+A margin is the largest such loss on record plus 10%, rounded up to 10 ps.
+The losses come from ``make check-correlation`` on routed runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - timed on
+     - losses on record (ps)
+     - setup margin (ps)
+   * - floorplan
+     - mapped netlist, no wires, ideal clocks
+     - 426.6 (r9), 365.7 (r13)
+     - 470
+   * - place
+     - Steiner wires, ideal clocks
+     - 38.1 (r9), -21.8 (r13)
+     - 150
+   * - cts
+     - placement parasitics, the tree built
+     - 51.3 (r9), 41.4 (r13)
+     - 60
+   * - grt
+     - global-route parasitics
+     - 66.5 (r9), 73.6 (r13)
+     - 80
+
+The floorplan stage times the netlist as synthesis maps it. No net is
+buffered yet, and the small drivers that synthesis chose see the pin load of
+their whole fanout. In run ``r13`` the worst endpoint
+(``u_pending_buffer.link_bypass``) reads -809.6 ps because one INVx1 drives 33
+loads (161 fF) with a 2.1 ns slew. Placement's design repair buffers these nets, so
+the floorplan slack says nothing of wires. Its margin keeps the floorplan
+repair (sizing and swaps only) at work on every such path. The loss from this
+stage is measured on endpoints that are fast at the floorplan, where the later
+wires and tree are still ahead.
+
+The placement margin stays at 150 ps, above the 10% rule, because repair at
+that margin brings the tree stage to -38.7 ps before the tree's own repair
+(run ``r13``), and no smaller margin has been run. Hold margins are 15 ps
+after the tree and 10 ps after global route, and the ECO repairs hold to
+12 ps, since each later route moves hold slack by several ps. A hold buffer
+that the ECO inserts must leave 20 ps of setup slack on its path.
 
 Power grid
 ----------

@@ -20,3 +20,8 @@ check-cells:
 
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) REQUIRE_SCAN_CHAINS=1 openroad -no_init -no_splash -exit $(CHECKS_DIR)/check_floorplan.tcl
+
+# delay cells of hold repair by path class, on any database after the tree
+.PHONY: hold-classes
+hold-classes:
+	CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit $(CHECKS_DIR)/hold_classes.tcl

@@ -293,6 +293,11 @@ in 126 s with 1,104,628 states, and at four tags it was still exploring at
 300 s with over 11 million states. The passed flag rule is checked at four
 tags with wrap, since the 2-bit numbers wrap every four misses.
 
+The table gives the ``make model`` run of commit 1bc218f (rumur 2025.02.02,
+two threads on cores 0 and 1). Both models report no error, deadlock or
+liveness failure. The times are those printed by each verifier, and the whole
+target took 4 min 16 s with the two rumur and gcc builds.
+
 .. list-table::
    :header-rows: 1
 
@@ -300,14 +305,17 @@ tags with wrap, since the 2-bit numbers wrap every four misses.
      - states
      - rules fired
      - time
+     - result
    * - message model
      - 1,624,759
      - 9,332,867
-     - 132 s
+     - 109 s
+     - no error found
    * - pipeline model
      - 755,928
      - 6,673,368
-     - 130 s
+     - 124 s
+     - no error found
 
 Not modelled
 ------------

@@ -89,6 +89,6 @@ check, and rumur from Debian for the protocol models. `build/` holds every resul
 | `flow/` | the flow configuration, technology set-up, floorplan, power grid, scan and hooks |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
-| `doc/` | specification, interface, protocol model, design review |
+| `doc/` | specification, interface, integration notes, protocol model, design review |
 | `runs/` | the table of runs and the record of each |
 | `tests/cases/` | scenarios written by the project for the testbench |

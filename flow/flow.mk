@@ -76,15 +76,25 @@ flow-clean:
 flow-%:
 	$(ORFS) $*
 
-# hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF and a timing model a corner
+# hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, an SDC a mode and a
+# timing model a corner, each from a session of its own. views-only takes an existing database.
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
+VIEWS_WORK ?= $(PROJECT_ROOT)/build/views_work
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_SESSION = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/views.tcl
 
-.PHONY: views
+.PHONY: views views-only
 views: final
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow \
-	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/slow.log 2>&1
-	VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=fast \
-	  openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/fast.log 2>&1
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/kittiwake_trq.gds
-	cp $(PROJECT_ROOT)/constraints/kittiwake_trq.sdc $(VIEWS_DIR)/kittiwake_trq_modes.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-only
+
+views-only:
+	test -s $(VIEWS_DB) && test -s $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/kittiwake_trq.sdc $(VIEWS_DIR)/kittiwake_trq_modes.sdc
+	VIEWS_CORNER=slow VIEWS_MODE=func $(VIEWS_SESSION) > $(VIEWS_WORK)/slow_func.log 2>&1
+	VIEWS_CORNER=fast VIEWS_MODE=func $(VIEWS_SESSION) > $(VIEWS_WORK)/fast_func.log 2>&1
+	VIEWS_CORNER=slow VIEWS_MODE=shift $(VIEWS_SESSION) > $(VIEWS_WORK)/slow_shift.log 2>&1
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/kittiwake_trq.gds
+	cd $(dir $(VIEWS_DB)) && sha256sum $(notdir $(VIEWS_DB)) > $(VIEWS_DIR)/database.sha256

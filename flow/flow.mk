@@ -98,3 +98,20 @@ views-only:
 	VIEWS_CORNER=slow VIEWS_MODE=shift $(VIEWS_SESSION) > $(VIEWS_WORK)/slow_shift.log 2>&1
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/kittiwake_trq.gds
 	cd $(dir $(VIEWS_DB)) && sha256sum $(notdir $(VIEWS_DB)) > $(VIEWS_DIR)/database.sha256
+
+# readback of the views, timed against the sign-off report of the same database
+VIEWS_REFERENCE ?= $(PROJECT_ROOT)/build/signoff/kittiwake_trq/report.json
+VIEWS_CHECK_WORK ?= $(PROJECT_ROOT)/build/views_check
+
+# The SPEF is the same extraction as sign-off's and the netlist comes from the same database,
+# so the figures differ only by the written SDC's rounding (0.0001 ps) and, at the fast corner,
+# by the reference register of the port budgets, which the SDC keeps from the slow corner
+# (0.26 ps on run r13). The tolerance is about four times that.
+VIEWS_TOLERANCE_PS ?= 1.0
+VIEWS_CHECK_JOBS ?= 1
+VIEWS_CHECK = $(PROJECT_ROOT)/scripts/views_check.py --reference $(VIEWS_REFERENCE) \
+  --tolerance $(VIEWS_TOLERANCE_PS) --jobs $(VIEWS_CHECK_JOBS)
+
+.PHONY: views-check
+views-check:
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_WORK)/views

@@ -111,7 +111,21 @@ VIEWS_TOLERANCE_PS ?= 1.0
 VIEWS_CHECK_JOBS ?= 1
 VIEWS_CHECK = $(PROJECT_ROOT)/scripts/views_check.py --reference $(VIEWS_REFERENCE) \
   --tolerance $(VIEWS_TOLERANCE_PS) --jobs $(VIEWS_CHECK_JOBS)
+VIEWS_CASE = $(VIEWS_CHECK_WORK)/late_request
 
-.PHONY: views-check
+.PHONY: views-check views-check-case
 views-check:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_WORK)/views
+
+# the check must fail on a copy of the views whose func SDC takes req_valid 15 ps late
+views-check-case:
+	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)/views
+	ln -s $(VIEWS_DIR)/* $(VIEWS_CASE)/views/
+	rm $(VIEWS_CASE)/views/kittiwake_trq_func.sdc
+	sed -f $(PROJECT_ROOT)/tests/cases/views_late_request.sed $(VIEWS_DIR)/kittiwake_trq_func.sdc \
+	  > $(VIEWS_CASE)/views/kittiwake_trq_func.sdc
+	! cmp -s $(VIEWS_DIR)/kittiwake_trq_func.sdc $(VIEWS_CASE)/views/kittiwake_trq_func.sdc
+	$(VIEWS_CHECK) --views $(VIEWS_CASE)/views --work $(VIEWS_CASE)/work > $(VIEWS_CASE)/check.out 2>&1; \
+	  status=$$?; cat $(VIEWS_CASE)/check.out; test $$status -eq 1
+	grep -Eq '^views-check: func +slow +setup( +[-+][0-9.]+){3} +FAIL$$' $(VIEWS_CASE)/check.out
+	grep -Eq '^views-check: func +fast +setup( +[-+][0-9.]+){3} +FAIL$$' $(VIEWS_CASE)/check.out

@@ -152,8 +152,57 @@ the ECO's twin clock buffers were not read. Either reading counts the ECO's edit
 estimate error, but the figure is the one that the check defines, and it
 stands as a miss in ``signoff/pending``.
 
-``make views`` wrote the hand-off views of r13's final database in 5
-minutes, one corner a session. The slow session read setup +0.19 ps and hold
+The DRC deck ran on the 65 windows that the command drew, and no other
+window was checked.
+
+Hand-off views
+--------------
+
+``make views`` first wrote the hand-off views of r13's final database in 5
+minutes, one corner a session, with one SDC written in func and the source
+SDC copied for both modes. The slow session read setup +0.19 ps and hold
 +15.53 ps, the fast one setup +294.27 ps and hold +1.65 ps, the figures of
-sign-off. The DRC deck ran on the 65 windows that the command drew, and no
-other window was checked.
+sign-off.
+
+After the run, ``make views-only`` wrote them again from the same database
+(4 min 34 s) with an SDC for each mode, written by the tool, and
+``make views-check`` read them back in fresh sessions (2 min 39 s at 2 jobs).
+The LEF, both timing models and the netlist agree on the cell name and 360
+ports, and the GDS has the one top cell, 172.368 x 174.960 um as the LEF::
+
+    views-check: mode   corner check    sign-off   readback difference  result, in ps
+    views-check: func   slow   setup      +0.188     +0.188     +0.000  pass
+    views-check: func   slow   hold      +15.532    +15.532     -0.000  pass
+    views-check: func   fast   setup    +294.268   +294.525     +0.257  pass
+    views-check: func   fast   hold       +1.654     +1.654     -0.000  pass
+    views-check: shift  slow   setup   +5354.189  +5354.189     -0.000  pass
+    views-check: shift  slow   hold      +15.532    +15.532     -0.000  pass
+    views-check: shift  fast   setup   +5648.269  +5648.526     +0.257  pass
+    views-check: shift  fast   hold       +1.654     +1.654     -0.000  pass
+
+The written SDC keeps the clock pin that ``at_mean_arrival`` chose for the
+port budgets at the slow corner (``u_group_table.g_entry[8].ppage[23]``).
+Sign-off picks another at the fast corner, so the ``req_valid`` path reads
+0.26 ps more setup slack there.
+
+The first shift session read the kit's SEQ files and wrote an SDC against
+another clock pin (``u_age_matrix.older[317]``), with setup +5339.79 ps and
+hold +29.13 ps against sign-off's +5354.19 and +15.53 ps. Each clock gate in
+those files has the condition ``(ENA) + (!ENA * SE)`` on its falling clock
+arc. With ``scan_en`` held at 1 the timer then disables the gate's rising arc
+too, and no path to a register behind a gate was timed (``No paths found`` to
+``u_group_table.g_entry[15].page[15]``, sign-off's worst hold endpoint). The
+views and the readback now read copies without that condition
+(``flow/views_libraries.tcl``), as sign-off does, and the shift figures are
+sign-off's. Func is the same with either file.
+
+``make views-check-case`` ran the check on a copy whose func SDC takes
+``req_valid`` 15 ps late, and the check failed as it must::
+
+    views-check: func   slow   setup      +0.188    -14.812    -15.000  FAIL
+    views-check: func   fast   setup    +294.268   +279.525    -14.743  FAIL
+    views-check: FAIL, 2 problems (tolerance 1.0 ps)
+
+The timing models list the supply pins ``VDD`` and ``VSS`` as inputs without
+arcs, which the check accepts by name against the LEF's supply pins. The GDS
+was read for its top cell and size only, not checked against the layout.

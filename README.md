@@ -70,13 +70,14 @@ threads.
 | `make place-ci` | the flow through global placement and the floorplan check |
 | `make check-scan`, `check-xprop`, `check-cells`, `check-floorplan`, `check-correlation` | the project's own checks on the final run |
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
-| `make views` | the hand-off views of the routed block: GDS, abstract LEF, netlist, SDC, SPEF, a timing model a corner in a session of its own (`flow/views.tcl`; on run r13's final database it took 5 minutes, and its slow session read setup +0.19 ps and hold +15.53 ps, its fast one +294.27 and +1.65 ps, as sign-off did) |
+| `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode (`kittiwake_trq_func.sdc`, `kittiwake_trq_shift.sdc`) whose port budgets are numbers against a named clock pin, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r13's final database, about 5 minutes). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
+| `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with each mode's SDC and the SPEF at each corner, timed against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r13's views every slack of both modes is within 0.26 ps of sign-off (func setup +0.188 ps at SS and +294.525 ps at FF against +294.268, hold +15.532 and +1.654 ps), in under 3 minutes at 2 jobs; `make views-check-case` must see it fail on a copy whose func SDC takes `req_valid` 15 ps late (`tests/cases/views_late_request.sed`) |
 | `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its
 checks are not copied or wrapped here), OpenROAD-flow-scripts with OpenROAD
-and Yosys (with read_slang), Verilator 5, Icarus Verilog for the four-state
-check, and rumur from Debian for the protocol models. `build/` holds every result and is not committed.
+and Yosys (with read_slang), KLayout for the readback of the GDS, Verilator 5,
+Icarus Verilog for the four-state check, and rumur from Debian for the protocol models. `build/` holds every result and is not committed.
 
 ## Layout of the repository
 
@@ -91,4 +92,4 @@ check, and rumur from Debian for the protocol models. `build/` holds every resul
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, integration notes, protocol model, design review |
 | `runs/` | the table of runs and the record of each |
-| `tests/cases/` | scenarios written by the project for the testbench |
+| `tests/cases/` | scenarios written by the project for the testbench, and the edit that the readback's failing case makes to a view |

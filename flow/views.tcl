@@ -54,6 +54,50 @@ if { $mode eq "func" } {
 # layout-side views, once
 if { $corner eq "slow" && $mode eq "func" } {
   write_abstract_lef -bloat_occupied_layers $views/kittiwake_trq.lef
+
+  # The abstract obstructs the whole box, the walker's notch too. Each layer's obstruction
+  # becomes the L (two rectangles). The kit's technology LEF has no OVERLAP layer, so the
+  # macro's SIZE stays the box and the top must allow the walker to overlap it in the notch.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set notch ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] } {
+      set notch $box
+    }
+  }
+  if { $notch eq "" } {
+    error "views.tcl: no placement blockage over the notch"
+  }
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set notch_x [ord::dbu_to_microns [$notch xMin]]
+  set notch_y [ord::dbu_to_microns [$notch yMin]]
+  set whole "RECT  0 0 $width $height ;"
+  set l_shape [list "RECT  0 0 $width $notch_y ;" "RECT  0 $notch_y $notch_x $height ;"]
+  set stream [open $views/kittiwake_trq.lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  set edited {}
+  set replaced 0
+  foreach line $lines {
+    if { [string trim $line] eq $whole } {
+      foreach rect $l_shape {
+        lappend edited "     $rect"
+      }
+      incr replaced
+      continue
+    }
+    lappend edited $line
+  }
+  if { $replaced == 0 } {
+    error "views.tcl: no obstruction over the whole box in the abstract"
+  }
+  set stream [open $views/kittiwake_trq.lef w]
+  puts -nonewline $stream [join $edited \n]
+  close $stream
+  puts "views.tcl: $replaced obstructions cut to the L"
   write_verilog $views/kittiwake_trq.v
 }
 

@@ -303,10 +303,11 @@ gates are open in shift. Shift is timed at 100 MHz.
      - 9,399
 
 ``SDFH`` has only a QN output, so every flop inverts. The chain list
-(``build/flow/results/asap7/kittiwake_trq/base/scan_chains.tsv``, written by
-the stitch) gives each flop's chain, position from ``scan_in`` and whether
-the bit it holds is the complement of the bit at ``scan_in``. Pattern
-generation needs that file, and ``make views`` does not copy it. On run r13
+(``scan_chains.tsv`` among the views, written by the stitch after placement
+and again when the chains are put in clock-leaf order after the tree) gives
+each flop's chain, position from ``scan_in`` and whether the bit it holds is
+the complement of the bit at ``scan_in``. Pattern generation needs that
+file. On run r13
 ``make check-scan`` shifted every chain on the final netlist.
 
 Power
@@ -414,9 +415,11 @@ judged here.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views``, in
-two OpenROAD sessions on ``6_final.odb``, the slow one first
-(``flow/views.tcl``). None of them is committed.
+``make views`` writes the views from the final database and GDS of the run
+that sign-off judged, each OpenROAD session with one corner and one mode
+loaded (``flow/views.tcl``). ``make views-only`` does the same from an
+existing database without running the flow. The files are built under
+``build/views`` and are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -430,60 +433,79 @@ two OpenROAD sessions on ``6_final.odb``, the slow one first
        cells, because the kit ships no layout for either
    * - abstract LEF
      - ``kittiwake_trq.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, slow session
+     - ``write_abstract_lef -bloat_occupied_layers``, with each layer's
+       obstruction cut to the L (two rectangles), so the notch is free. The
+       macro's ``SIZE`` is the bounding box, because the kit's technology LEF
+       has no overlap layer
    * - Liberty
      - ``kittiwake_trq_slow.lib``, ``kittiwake_trq_fast.lib``
-     - ``write_timing_model``, one corner a session, with the SPEF below
-       and the ``func`` constraints
+     - ``write_timing_model``, one corner a session, with the SPEF below,
+       the ``func`` constraints and undriven inputs
    * - netlist
      - ``kittiwake_trq.v``
-     - ``write_verilog``, slow session
+     - ``write_verilog``
    * - SPEF
      - ``kittiwake_trq.spef``
-     - OpenRCX with the kit's one rule set, slow session, read by both
-   * - SDC, ``func``
-     - ``kittiwake_trq.sdc``
-     - ``write_sdc`` after the ``func`` constraints are read on the
-       extracted block, so the reference pins are resolved
-   * - SDC, both modes
-     - ``kittiwake_trq_modes.sdc``
-     - a copy of ``constraints/kittiwake_trq.sdc``, which needs ``SDC_MODE``
-       and sources the sign-off command's ``sdc.tcl``
+     - OpenRCX with the kit's one rule set, read by every session
+   * - scan chains
+     - ``scan_chains.tsv``
+     - the flow's list of each chain's flops in shift order, with the flag of
+       each flop whose ``QN`` carries the complement of ``scan_in``, copied
+   * - SDC
+     - ``kittiwake_trq_func.sdc``, ``kittiwake_trq_shift.sdc``
+     - ``write_sdc`` in a session with the mode's constraints and the tree
+       built, before the timing model's undriven inputs. Each port budget is
+       a number against the clock pin that the mean-arrival helper chose at
+       the slow corner, so neither file sources anything
 
-The views are written from the database and GDS that sign-off judged, which
-ran DRC and LVS on ``6_final.gds`` and timed ``6_final.odb`` with its own
-extraction. On run r13 the views SPEF matched sign-off's ``SS.spef``
-line for line below its header. The session that wrote the views read setup
-+0.19 ps and hold +15.53 ps at the slow corner, and setup +294.27 ps and hold
-+1.65 ps at the fast corner, the figures of sign-off.
+``make views-check`` reads every view back in fresh sessions. The LEF loads
+beside the kit's LEFs, both Liberty models and the netlist load with the cell
+name and all 360 signal ports, the GDS opens in KLayout with the one top
+cell at the LEF's size, and the netlist with each mode's SDC and the SPEF is
+timed at each corner against the sign-off report of the same database, within
+1 ps. The views must come from the database that sign-off judged (its hash is
+compared). ``make views-check-case`` shows the check failing on a copy whose
+``func`` SDC takes ``req_valid`` 15 ps late.
 
-``make views-check`` reads the views back. It loads the LEF and both Liberty
-files in a fresh OpenROAD session, and times the netlist with the written SDC
-and the SPEF against sign-off's figures. It has not yet been run on run r13,
-so the readback column below holds no figure.
-
-.. list-table:: Readback of the views against sign-off (placeholder until
-   ``make views-check`` runs)
+.. list-table:: Readback of run r13's views against sign-off (ps)
    :header-rows: 1
 
-   * - figure
-     - sign-off, run r13
-     - ``make views-check``
-   * - ``func`` setup, SS
-     - +0.19 ps
-     - not run
-   * - ``func`` hold, SS
-     - +15.5 ps
-     - not run
-   * - ``func`` setup, FF
-     - +294.3 ps
-     - not run
-   * - ``func`` hold, FF
-     - +1.65 ps
-     - not run
-   * - LEF and Liberty load in a fresh session
-     - not applicable
-     - not run
+   * - mode
+     - corner
+     - setup, sign-off
+     - setup, readback
+     - hold, sign-off
+     - hold, readback
+   * - ``func``
+     - SS
+     - +0.188
+     - +0.188
+     - +15.532
+     - +15.532
+   * - ``func``
+     - FF
+     - +294.268
+     - +294.525
+     - +1.654
+     - +1.654
+   * - ``shift``
+     - SS
+     - +5354.189
+     - +5354.189
+     - +15.532
+     - +15.532
+   * - ``shift``
+     - FF
+     - +5648.269
+     - +5648.526
+     - +1.654
+     - +1.654
+
+At the fast corner the written SDC keeps the slow corner's reference pin, where
+sign-off picks its own, which moves the ``req_valid`` path by 0.26 ps. The
+kit's SEQ files are read without the clock gates' falling-arc condition, as
+sign-off reads them: with that condition no rising edge passes a gate held
+open by ``scan_en``, and no path to a gated register is timed in ``shift``.
 
 Inherited set-up
 ----------------
@@ -566,18 +588,14 @@ typical only, so every figure that rests on them is an estimate:
 
 The views carry further limits that an integrator must allow for:
 
-* The abstract LEF is a rectangle of the bounding box, obstructed on every
-  layer from M1 to M9 including the notch. The notch must be freed in the top
-  (or the LEF edited) before the walker can be placed there.
+* The abstract LEF's ``SIZE`` is the bounding box. Its obstructions cover the
+  L only, so the top must let the walker overlap the macro in the notch.
 * The GDS holds no SRAM layout, and sign-off's DRC and LVS took the SRAMs as
   black boxes by their LEF pins. The DRC deck ran on 65 of the die's 324
   windows, and LVS traced metal and vias to cell pins without device
   extraction, since the kit has no LVS deck.
 * The kit has one RC rule set, so the SS, TT and FF parasitics are one
   extraction, and the corners differ only in their cell libraries.
-* ``kittiwake_trq.sdc`` is written after the timing model's undriven-input
-  setting, so its inputs have zero drive resistance in place of
-  ``BUFx4_ASAP7_75t_L``. Only ``func`` is written by the tool. The ``shift``
-  constraints come from the copied source SDC.
+* The timing models list ``VDD`` and ``VSS`` as plain inputs with no arcs.
 * Equivalence was checked with ``scan_en`` at 0 only, and the ``scan_out``
   ports were not compared. Shift is covered by ``make check-scan``.

@@ -97,6 +97,7 @@ views-only:
 	VIEWS_CORNER=fast VIEWS_MODE=func $(VIEWS_SESSION) > $(VIEWS_WORK)/fast_func.log 2>&1
 	VIEWS_CORNER=slow VIEWS_MODE=shift $(VIEWS_SESSION) > $(VIEWS_WORK)/slow_shift.log 2>&1
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/kittiwake_trq.gds
+	cp $(dir $(VIEWS_DB))scan_chains.tsv $(VIEWS_DIR)/scan_chains.tsv
 	cd $(dir $(VIEWS_DB)) && sha256sum $(notdir $(VIEWS_DB)) > $(VIEWS_DIR)/database.sha256
 
 # readback of the views, timed against the sign-off report of the same database

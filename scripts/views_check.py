@@ -17,7 +17,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 TOP = "kittiwake_trq"
 VIEWS = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}_slow.lib", f"{TOP}_fast.lib",
-         f"{TOP}_func.sdc", f"{TOP}_shift.sdc", "database.sha256"]
+         f"{TOP}_func.sdc", f"{TOP}_shift.sdc", "scan_chains.tsv", "database.sha256"]
 MODES = ["func", "shift"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 SESSION_TIMEOUT_S = 1800

@@ -95,12 +95,33 @@ proc launch_pin { start } {
   return [lindex $clock_pins 0]
 }
 
+# every pin of the data path with its transition and cell, the first being the start
+# register's output pin or the input port
+proc path_points { path_end } {
+  set points {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if { [regexp {\s} $name] } {
+      error "pin name with white space: $name"
+    }
+    if { [$pin is_top_level_port] } {
+      set cell port
+    } else {
+      set cell [get_property [$pin instance] ref_name]
+    }
+    lappend points $name [$point edge] $cell
+  }
+  return $points
+}
+
 # Pin arrivals are read only after every path end is done with, because that query can
 # start a new search that frees the path ends.
 proc path_facts { path_end } {
   set points [get_property $path_end points]
   return [list [get_full_name [get_property $path_end endpoint]] [get_property [lindex $points 0] pin] \
-            [get_property $path_end slack] [get_property [lindex $points end] arrival] [get_property [lindex $points 0] arrival]]
+            [get_property $path_end slack] [get_property [lindex $points end] arrival] [get_property [lindex $points 0] arrival] \
+            [path_points $path_end]]
 }
 
 # delay from the launch clock at the start register (or the port's arrival) to the endpoint
@@ -112,6 +133,57 @@ proc launch_figures { start start_arrival data_arrival } {
     set launch_arrival [get_property $launch arrival_max_rise]
   }
   return [list [get_full_name $launch] [expr { $data_arrival - $launch_arrival }]]
+}
+
+# true when the path passes the listed pins in their order, each with its transition
+proc follows { path_end pins } {
+  set index 0
+  foreach point [get_property $path_end points] {
+    if { [list [get_full_name [get_property $point pin]] [$point edge]] eq [lrange $pins $index [expr { $index + 1 }]] } {
+      incr index 2
+    }
+  }
+  return [expr { $index == [llength $pins] }]
+}
+
+proc retimed_facts { path_end } {
+  set points [get_property $path_end points]
+  return [list [get_property $path_end slack] [get_property [lindex $points end] arrival] \
+            [get_property [lindex $points 0] arrival] [path_points $path_end]]
+}
+
+# cells added, gone or changed on the path since it was recorded
+proc path_changes { recorded found } {
+  set cells {}
+  foreach {pin edge cell} $recorded {
+    regsub {/[^/]*$} $pin {} instance
+    dict set cells $instance $cell
+  }
+  set added 0
+  set changed 0
+  set seen {}
+  foreach {pin edge cell} $found {
+    regsub {/[^/]*$} $pin {} instance
+    if { $cell eq "port" || [dict exists $seen $instance] } {
+      continue
+    }
+    dict set seen $instance 1
+    if { ![dict exists $cells $instance] } {
+      incr added
+    } elseif { [dict get $cells $instance] ne $cell } {
+      incr changed
+    }
+  }
+  set removed 0
+  foreach instance [dict keys $cells] {
+    if { [dict get $cells $instance] ne "port" && ![dict exists $seen $instance] } {
+      incr removed
+    }
+  }
+  if { $added + $removed + $changed == 0 } {
+    return none
+  }
+  return "$added added, $removed removed, $changed changed"
 }
 
 if { [info exists ::env(CORRELATION_STAGE)] } {
@@ -126,47 +198,163 @@ if { [info exists ::env(CORRELATION_STAGE)] } {
       lappend facts [path_facts $path_end]
     }
     foreach fact $facts {
-      lassign $fact name start slack data_arrival start_arrival
+      lassign $fact name start slack data_arrival start_arrival points
       lassign [launch_figures $start $start_arrival $data_arrival] launch delay
+      puts $output [join [list $name $launch $slack $delay [join $points " "]] \t]
+    }
+    close $output
+    file rename -force $::env(CORRELATION_OUT).tmp $::env(CORRELATION_OUT)
+    exit 0
+  }
+
+  # the listed endpoints, each with its own worst path
+  set names {}
+  set pins {}
+  set input [open $::env(CORRELATION_ENDPOINTS)]
+  while { [gets $input name] >= 0 } {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      puts $output [join [list $name missing] \t]
+      continue
+    }
+    lappend names $name
+    lappend pins $pin
+  }
+  close $input
+  set facts {}
+  foreach path_end [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
+    lappend facts [path_facts $path_end]
+  }
+  set found {}
+  foreach fact $facts {
+    lassign $fact name start slack data_arrival start_arrival
+    lassign [launch_figures $start $start_arrival $data_arrival] launch delay
+    if { ![dict exists $found $name] } {
+      dict set found $name 1
       puts $output [join [list $name $launch $slack $delay] \t]
     }
-  } else {
-    # the listed endpoints, each with its own worst path
-    set names {}
-    set pins {}
-    set input [open $::env(CORRELATION_ENDPOINTS)]
-    while { [gets $input name] >= 0 } {
-      set pin [sta::find_pin $name]
-      if { $pin eq "NULL" || $pin eq "" } {
-        puts $output [join [list $name missing] \t]
-        continue
-      }
-      lappend names $name
-      lappend pins $pin
+  }
+  foreach name $names {
+    if { ![dict exists $found $name] } {
+      puts $output [join [list $name unconstrained] \t]
     }
-    close $input
-    set facts {}
-    foreach path_end [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
-      lappend facts [path_facts $path_end]
+  }
+  close $output
+
+  # the paths recorded at global route, with the pins that are still there
+  set recorded {}
+  set launches {}
+  set result {}
+  set match {}
+  set input [open $::env(CORRELATION_PATHS)]
+  while { [gets $input line] >= 0 } {
+    set fields [split $line \t]
+    if { [llength $fields] != 5 } {
+      error "unparsed line in $::env(CORRELATION_PATHS): $line"
     }
-    set found {}
-    foreach fact $facts {
-      lassign $fact name start slack data_arrival start_arrival
-      lassign [launch_figures $start $start_arrival $data_arrival] launch delay
-      if { ![dict exists $found $name] } {
-        dict set found $name 1
-        puts $output [join [list $name $launch $slack $delay] \t]
+    lassign $fields name launch - - points
+    set points [split $points " "]
+    if { [llength $points] < 6 || [llength $points] % 3 } {
+      error "unparsed path in $::env(CORRELATION_PATHS): $line"
+    }
+    set launch_pin [sta::find_pin $launch]
+    set end_pin [sta::find_pin $name]
+    if { $launch_pin in {NULL ""} } {
+      dict set result $name [list $launch gone "launch pin $launch not in the netlist"]
+      continue
+    }
+    if { $end_pin in {NULL ""} } {
+      dict set result $name [list $launch gone "endpoint not in the netlist"]
+      continue
+    }
+    set through {}
+    foreach {pin edge cell} [lrange $points [expr { [$launch_pin is_top_level_port] ? 3 : 0 }] end] {
+      if { [sta::find_pin $pin] ni {NULL ""} } {
+        lappend through $pin $edge
       }
     }
-    foreach name $names {
-      if { ![dict exists $found $name] } {
-        puts $output [join [list $name unconstrained] \t]
-      }
+    dict lappend launches $launch $name
+    dict set recorded $name [list $launch $launch_pin $end_pin $points $through]
+  }
+  close $input
+
+  # launch clock arrivals, before any path search below
+  foreach launch [dict keys $launches] {
+    set pin [sta::find_pin $launch]
+    if { ![$pin is_top_level_port] } {
+      set launch_arrival($launch) [get_property $pin arrival_max_rise]
     }
   }
 
+  # One search lists the worst paths from each launch pin to its endpoints, because a search
+  # with -from or -through costs several seconds on this block whatever its size. An endpoint
+  # has many paths from one launch pin that differ in a few pins or a transition, so the list
+  # is long. A recorded path not in it is searched on its own through its pins.
+  set candidates 200
+  set started [clock seconds]
+  foreach launch [dict keys $launches] {
+    set ends {}
+    foreach name [dict get $launches $launch] {
+      lappend ends [lindex [dict get $recorded $name] 2]
+    }
+    set launch_pin [lindex [dict get $recorded [lindex [dict get $launches $launch] 0]] 1]
+    foreach path_end [find_timing_paths -path_delay max -from $launch_pin -to $ends -endpoint_path_count $candidates \
+                        -group_path_count [expr { $candidates * [llength $ends] }]] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if { ![dict exists $recorded $name] } {
+        continue
+      }
+      if { [dict exists $match $name] && [lindex [dict get $match $name] 0] <= [get_property $path_end slack] } {
+        continue
+      }
+      if { [follows $path_end [lindex [dict get $recorded $name] 4]] } {
+        dict set match $name [retimed_facts $path_end]
+      }
+    }
+  }
+  puts "correlation: [dict size $match] of [dict size $recorded] recorded paths found from [dict size $launches] launch pins in [expr { [clock seconds] - $started }] s"
+
+  set started [clock seconds]
+  set searched 0
+  foreach name [dict keys $recorded] {
+    if { [dict exists $match $name] } {
+      continue
+    }
+    lassign [dict get $recorded $name] launch launch_pin end_pin points through
+    set arguments [list -from $launch_pin]
+    foreach {pin edge} [lrange $through 0 end-2] {
+      lappend arguments [expr { $edge eq "^" ? "-rise_through" : "-fall_through" }] [sta::find_pin $pin]
+    }
+    lappend arguments [expr { [lindex $through end] eq "^" ? "-rise_to" : "-fall_to" }] $end_pin
+    incr searched
+    foreach path_end [find_timing_paths -path_delay max {*}$arguments] {
+      if { [follows $path_end $through] } {
+        dict set match $name [retimed_facts $path_end]
+        break
+      }
+    }
+  }
+  puts "correlation: $searched paths searched on their own in [expr { [clock seconds] - $started }] s"
+
+  set output [open $::env(CORRELATION_PATHS_OUT).tmp w]
+  foreach name [dict keys $recorded] {
+    lassign [dict get $recorded $name] launch launch_pin end_pin points
+    if { ![dict exists $match $name] } {
+      puts $output [join [list $name $launch gone "no path through the pins recorded at global route"] \t]
+      continue
+    }
+    lassign [dict get $match $name] slack data_arrival start_arrival found
+    if { [info exists launch_arrival($launch)] } {
+      set start_arrival $launch_arrival($launch)
+    }
+    puts $output [join [list $name $launch found [expr { $data_arrival - $start_arrival }] [path_changes $points $found] [join $found " "]] \t]
+  }
+  foreach name [dict keys $result] {
+    puts $output [join [concat $name [dict get $result $name]] \t]
+  }
   close $output
   file rename -force $::env(CORRELATION_OUT).tmp $::env(CORRELATION_OUT)
+  file rename -force $::env(CORRELATION_PATHS_OUT).tmp $::env(CORRELATION_PATHS_OUT)
   exit 0
 }
 
@@ -269,8 +457,14 @@ foreach stage $stages {
   }
 }
 close $stream
-file delete -force $work/final.tsv
-measure final $final_database $work/final.tsv CORRELATION_ENDPOINTS=$work/endpoints.tsv
+set stream [open $work/grt_paths.tsv w]
+foreach row $rows(grt) {
+  puts $stream [join $row \t]
+}
+close $stream
+file delete -force $work/final.tsv $work/paths.tsv
+measure final $final_database $work/final.tsv CORRELATION_ENDPOINTS=$work/endpoints.tsv \
+  CORRELATION_PATHS=$work/grt_paths.tsv CORRELATION_PATHS_OUT=$work/paths.tsv
 foreach row [read_table $work/final.tsv] {
   set final([lindex $row 0]) [lrange $row 1 end]
 }
@@ -279,33 +473,52 @@ foreach name [dict keys $listed] {
     stop "no sign-off figures for $name in $work/final.tsv"
   }
 }
+if { ![file exists $work/paths.tsv] } {
+  stop "the final session wrote no $work/paths.tsv"
+}
+foreach row [read_table $work/paths.tsv] {
+  set retimed([lindex $row 0]) [lrange $row 1 end]
+}
 
-# path delay at global route against extraction, each endpoint on its own
+# delay of each global-route path against the same path at the end
 set errors {}
-set beyond 0
+set beyond {}
+set gone {}
+set changed 0
 set worst_error 0.0
 set worst_endpoint ""
-set other_launch 0
+set stream [open $work/delay.tsv w]
+puts $stream [join {endpoint launch estimate_ps final_ps error_percent cells} \t]
 foreach row $rows(grt) {
   lassign $row name launch slack estimate
-  lassign $final($name) final_launch final_slack final_delay
-  if { ![string is double -strict $final_delay] || $final_delay <= 0 } {
-    lappend failures "no sign-off path delay at $name: $final_launch"
+  if { ![info exists retimed($name)] } {
+    stop "no row for $name in $work/paths.tsv"
+  }
+  lassign $retimed($name) final_launch status final_delay change
+  if { $status ne "found" } {
+    lappend gone $name
+    lappend failures "no path at the end for $name: $final_delay"
+    puts $stream [join [list $name $launch $estimate - - $final_delay] \t]
     continue
+  }
+  if { ![string is double -strict $estimate] || ![string is double -strict $final_delay] || $final_delay <= 0 } {
+    stop "unparsed delays for $name: $estimate, $final_delay"
   }
   set error [expr { ($estimate - $final_delay) / $final_delay }]
   lappend errors $error
+  if { $change ne "none" } {
+    incr changed
+  }
   if { abs($error) > $delay_tolerance } {
-    incr beyond
+    lappend beyond [list $name $estimate $final_delay $error $change]
   }
   if { abs($error) > abs($worst_error) || $worst_endpoint eq "" } {
     set worst_error $error
     set worst_endpoint $name
   }
-  if { $final_launch ne $launch } {
-    incr other_launch
-  }
+  puts $stream [join [list $name $launch [format %.2f $estimate] [format %.2f $final_delay] [format %+.2f [expr { 100 * $error }]] $change] \t]
 }
+close $stream
 set measured [llength $errors]
 if { $measured } {
   set mean [expr { [tcl::mathop::+ 0.0 {*}$errors] / $measured }]
@@ -318,10 +531,10 @@ if { $measured } {
   set mean 0.0
   set mean_absolute 0.0
 }
-if { $beyond } {
-  lappend failures "$beyond of $delay_endpoints endpoints beyond [expr { 100 * $delay_tolerance }]% path delay error"
+if { [llength $beyond] } {
+  lappend failures "[llength $beyond] of $delay_endpoints endpoints beyond [expr { 100 * $delay_tolerance }]% path delay error"
 }
-set delay_result [expr { $beyond || $measured < $delay_endpoints ? "FAIL" : "pass" }]
+set delay_result [expr { [llength $beyond] || $measured < $delay_endpoints ? "FAIL" : "pass" }]
 
 # slack lost by sign-off against each stage margin
 foreach stage $stages {
@@ -355,12 +568,20 @@ set report {}
 lappend report "Correlation of $results"
 lappend report "Final timing: [file tail $final_database], [expr { [setting CORRELATION_SPEF ""] eq "" ? "OpenRCX with rcx_patterns.rules" : "SPEF [file normalize [setting CORRELATION_SPEF ""]]" }]; estimates with $layer_rc; mode func, slow corner."
 lappend report ""
-lappend report "Path delay at global route against sign-off, $delay_endpoints worst setup endpoints of 5_1_grt.odb."
-lappend report "The worst path of each endpoint is taken in both, and each endpoint must be within [expr { 100 * $delay_tolerance }]%."
-lappend report [format "%-9s %-11s %-11s %-11s %-9s %-13s %s" endpoints "mean error" "mean |error|" "worst error" "beyond 5%" "other launch" result]
-lappend report [format "%-9d %+10.2f%% %10.2f%%  %+10.2f%% %-9d %-13d %s" $measured [expr { 100 * $mean }] [expr { 100 * $mean_absolute }] \
-                  [expr { 100 * $worst_error }] $beyond $other_launch $delay_result]
+lappend report "Path delay at global route against extraction, $delay_endpoints worst setup endpoints of 5_1_grt.odb."
+lappend report "The worst path of each endpoint at global route is timed at the end through the same pins, and must be within [expr { 100 * $delay_tolerance }]%."
+lappend report "A path whose cells the later stages added, removed or changed counts with its error."
+lappend report [format "%-9s %-11s %-11s %-11s %-9s %-9s %-13s %s" endpoints "mean error" "mean |error|" "worst error" "beyond 5%" "not found" "cells changed" result]
+lappend report [format "%-9d %+10.2f%% %10.2f%%  %+10.2f%% %-9d %-9d %-13d %s" $measured [expr { 100 * $mean }] [expr { 100 * $mean_absolute }] \
+                  [expr { 100 * $worst_error }] [llength $beyond] [llength $gone] $changed $delay_result]
 lappend report "Worst endpoint: $worst_endpoint"
+if { [llength $beyond] } {
+  lappend report [format "%-62s %9s %9s %8s  %s" "beyond 5%" "estimate" final error cells]
+  foreach row [lsort -real -index 3 $beyond] {
+    lassign $row name estimate final_delay error change
+    lappend report [format "%-62s %9.1f %9.1f %+7.2f%%  %s" $name $estimate $final_delay [expr { 100 * $error }] $change]
+  }
+}
 lappend report ""
 lappend report "Setup slack lost by sign-off, $margin_endpoints worst endpoints of each stage (ps)."
 lappend report [format "%-10s %-20s %12s %13s %8s  %-6s %s" stage database "worst slack" "largest loss" margin result endpoint]

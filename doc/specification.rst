@@ -318,6 +318,63 @@ repair, working on estimated wires, leave short:
   into groups of 25 um along its loads' long side, each group but the
   driver's own behind a BUFx6f.
 
+Timing correlation
+------------------
+
+Two figures hold the flow's timing estimates to extraction on the final routed
+run. Every session times mode ``func`` at the SS corner. The estimates use the
+fitted layer RC (``flow/setup/layer_rc.tcl``), and the final database is timed
+with OpenRCX extraction or a given SPEF (``make check-correlation``,
+``scripts/correlation.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - endpoints
+     - compared
+     - limit
+   * - path delay
+     - the 500 worst setup endpoints of ``5_1_grt.odb``
+     - the worst path of each at global route, estimated there and timed
+       with extracted parasitics at the end
+     - within 5% on every path
+   * - stage margin
+     - the 200 worst setup endpoints of each stage
+     - the worst slack of each endpoint at the stage and at the end
+     - the loss is at most the stage's setup margin (``flow/setup/margins.tsv``)
+
+The path-delay figure is the delay of one and the same path in both
+databases. It has the same startpoint and endpoint, and it runs through the
+same pins, with the same transition at each, wherever the netlist is
+unchanged. Path delay is the data path from the launch to the endpoint, that
+is from the clock arrival at the start register's clock pin (or the input
+port's arrival) to the arrival at the endpoint, so it includes the register's
+clock-to-output delay but not the clock tree. The estimate comes from
+``estimate_parasitics -global_routing`` on ``5_1_grt.odb``, and the error of
+a path is (estimate - extracted) / extracted.
+
+A later stage can change a recorded path. The ECO, for example, inserts a
+hold buffer or swaps a cell for its faster twin. The path is then timed
+through the recorded pins that remain and whatever cells now stand between
+them, and the change counts as error. It is never excluded. A recorded path
+that cannot be found at the end, because no path runs from its launch through
+the remaining recorded pins to its endpoint, fails its row and the figure.
+
+The path is recorded, not just the endpoint, because the worst path of an
+endpoint moves among near-equal paths. On run ``r13`` the worst path at the
+end started at another register for 497 of the 500 endpoints, mostly another
+bit of the miss-queue head, so a comparison of each endpoint's worst paths set
+one path's estimate against another path's delay. The stage margin, in contrast,
+protects an endpoint's slack whatever path sets it, so that figure stays per
+endpoint.
+
+``make check-correlation-bad`` shows that the check can fail. It records the
+worst path at global route, puts two delay cells (``HB4xp67_ASAP7_75t_R``) in
+front of that path's endpoint pin in a copy of the final database
+(``tests/cases/correlation_changed_path.tcl``), and passes only when the check
+fails and names that endpoint beyond 5%.
+
 Stage margins
 -------------
 

@@ -8,8 +8,9 @@ check-correlation:
 
 # The check on a copy of the final database in which the worst path recorded at global
 # route has two delay cells ahead of its endpoint. It must fail and name that endpoint.
+# The copy is always extracted again, since a given SPEF lacks the new nets.
 CORRELATION_BAD ?= $(FLOW_WORK)/correlation_changed_path
-CORRELATION_OPENROAD = CORRELATION_RESULTS=$(CORRELATION_BAD) openroad -no_init -no_splash -threads 3 -exit
+CORRELATION_OPENROAD = CORRELATION_RESULTS=$(CORRELATION_BAD) CORRELATION_SPEF= openroad -no_init -no_splash -threads 3 -exit
 
 check-correlation-bad:
 	rm -rf $(CORRELATION_BAD)

@@ -262,3 +262,87 @@ edge of a reset.
        every valid output.
      - ``test=reset`` (``rsp_ready`` rises after the first edge of a
        five-edge reset with a request and a fill offered)
+
+Closure findings
+----------------
+
+A read of commit 1bc218f (run ``r13``'s record, the correlation script, the
+flow and the pending list) found six faults in the closure of the routed
+block. Each has a check or run that shows it and a fix at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-01
+     - The correlation check compares different paths. It took each
+       endpoint's worst path at global route and, on its own, the endpoint's
+       worst path at the end. On run ``r13`` 497 of the 500 endpoints had
+       their worst path from another register at the end, so most rows set
+       one path's estimate against another path's delay.
+     - high
+     - The figure is the delay of one path, recorded at global route with
+       its pins and transitions and timed again at the end through the pins
+       that remain. Changed cells count as error, and a path not found fails
+       (doc/specification.rst, Timing correlation).
+     - ``make check-correlation`` (r13: 1 of 500 beyond 5%, where the old
+       figure read 50; r14: 4 of 500, worst +5.78%, open in
+       ``signoff/pending``); ``make check-correlation-bad`` (two delay cells
+       on the worst path, r13: -13.86%, the check fails)
+   * - RV-02
+     - The stages after global route rewrite setup-critical paths. On run
+       ``r13`` the request path (``req_valid`` to ``u_request_in.req_ready``)
+       closed by 0.19 ps with two HB4xp67 cells, one from the ECO's hold
+       repair. At the fast corner the input's hold check has no common clock
+       path to credit, so 5% OCV on about 220 ps of insertion asks for a
+       delay on the short paths from the port, and the ECO's repair put it on
+       the port net that the long path shares, with setup protected only to
+       0 ps.
+     - high
+     - The ECO's hold repair keeps 20 ps of setup slack on every path it
+       delays (``ECO_HOLD_SETUP_GUARD``). The tree's own port skew and
+       clock-pin slew are not yet met without the ECO's 16 cells, which stay
+       off the 500 worst paths.
+     - run ``r14``: no cell of the 500 worst global-route paths changed
+       after global route; the request path reads 448.9 ps at the end
+       (r13 533.0 ps)
+   * - RV-03
+     - Thread count not pinned. Run ``r13`` ran at 14 threads, while
+       ``flow/flow.mk`` defaulted to 8, and detailed route and repair depend
+       on the count.
+     - medium
+     - ``NUM_CORES = 12`` in ``flow/flow.mk``, also the sign-off command's
+       ``-j`` in ``make signoff``.
+     - runs ``r14`` and ``r15``, the same commit and count, gave the same
+       databases to detailed route
+   * - RV-04
+     - Hold buffers. 5,581 of run ``r13``'s 52,117 placed cells were the
+       tree stage's delay cells, and 5,018 of them were on scan shift paths
+       between flops of different clock leaves (``make hold-classes``).
+     - medium
+     - The chains are put in clock-leaf order after the tree
+       (``flow/scan_reorder.tcl``).
+     - ``make hold-classes``: scan shift 5,018 in r13 and 1,105 in r14,
+       1,668 in all (r13 5,581); r14 ends with 48,074 placed cells (``make check-cells``)
+   * - RV-05
+     - Floorplan margin. The table kept 340 ps against measured losses of
+       426.6 ps (``r9``) and 365.7 ps (``r13``), and the floorplan's -810 ps
+       was not explained.
+     - medium
+     - Every margin is the largest loss on record plus 10%, rounded up to
+       10 ps (placement kept higher), with the floorplan's timing explained
+       (doc/specification.rst, Stage margins).
+     - ``make check-correlation`` on run ``r14``: every stage covered
+       (floorplan 401.8 ps against 470, global route 43.6 against 80)
+   * - RV-06
+     - Setup and hold closed by 0.19 ps and 1.65 ps on run ``r13``, which
+       leaves no room for run-to-run noise.
+     - medium
+     - RV-02 and RV-04, and a rerun at the pinned thread count.
+     - run ``r14`` at sign-off: setup +37.4 ps at SS, hold +9.1 ps at FF;
+       run ``r15`` reproduced r14's databases through detailed route

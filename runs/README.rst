@@ -216,6 +216,31 @@ and fill.
        LVS
      - 52,117
      - 7,932 of cells (sign-off), die 30,158
+   * - r14
+     - 78c5859, clean checkout, 12 threads
+     - ``make signoff`` (synthesis to GDS with the ECO, sign-off run, own
+       checks); scan chains by clock leaf, guarded ECO hold repair
+     - -13.9 (placement), +59.0 (tree, after repair), +55.4 (global route,
+       after repair), +27.3 (routed), +37.4 (ECO route; sign-off, SS)
+     - 0 (tree to sign-off)
+     - +14.9 (tree), -6.0 (global route), +2.7 (routed), +9.1 (ECO route;
+       sign-off, FF)
+     - none
+     - 1 router violation in both routes (M2 spacing to the notch's
+       obstruction); sign-off fails routing on it, DRC and LVS pass
+     - 48,074
+     - 7,527 of cells (sign-off), die 30,158
+   * - r15
+     - 78c5859, clean checkout, 12 threads
+     - the same flow again (``make final``), beside r14, to compare
+     - the same databases as r14 from synthesis to detailed route
+       (runs/r15.rst)
+     - 0
+     - as r14
+     - none
+     - as r14 (1 router violation)
+     - as r14
+     - as r14
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`.

@@ -318,8 +318,8 @@ block. Each has a check or run that shows it and a fix at its cause.
      - medium
      - ``NUM_CORES = 12`` in ``flow/flow.mk``, also the sign-off command's
        ``-j`` in ``make signoff``.
-     - runs ``r14`` and ``r15``, the same commit and count, gave the same
-       databases to detailed route
+     - runs ``r14`` and ``r15``, the same commit and count, gave byte-identical
+       databases through the ECO
    * - RV-04
      - Hold buffers. 5,581 of run ``r13``'s 52,117 placed cells were the
        tree stage's delay cells, and 5,018 of them were on scan shift paths
@@ -345,4 +345,4 @@ block. Each has a check or run that shows it and a fix at its cause.
      - medium
      - RV-02 and RV-04, and a rerun at the pinned thread count.
      - run ``r14`` at sign-off: setup +37.4 ps at SS, hold +9.1 ps at FF;
-       run ``r15`` reproduced r14's databases through detailed route
+       run ``r15`` reproduced r14's databases byte for byte through the ECO

@@ -233,7 +233,7 @@ and fill.
    * - r15
      - 78c5859, clean checkout, 12 threads
      - the same flow again (``make final``), beside r14, to compare
-     - the same databases as r14 from synthesis to detailed route
+     - the same databases as r14 from synthesis to the ECO's fill
        (runs/r15.rst)
      - 0
      - as r14

@@ -216,3 +216,20 @@ The other own checks of ``make signoff`` pass on r14's final database:
 ``check-xprop`` (no X in 336 edges), ``check-cells`` (48,074 placed cells,
 +0.2% on the plan's 48,000, SLVT 13.9%) and ``check-floorplan`` (54.54% of
 the L at the floorplan, 56.95% at the end).
+
+Hand-off views
+--------------
+
+``make views-only`` wrote r14's views from its final database (5 minutes),
+with the abstract's obstructions cut to the L (15 layers), and
+``make views-check`` read them back against r14's sign-off report::
+
+    views-check: func   slow   setup     +37.418    +37.418     +0.000  pass
+    views-check: func   slow   hold      +20.969    +20.969     -0.000  pass
+    views-check: func   fast   setup    +331.668   +332.002     +0.334  pass
+    views-check: func   fast   hold       +9.053     +9.053     -0.000  pass
+    views-check: shift  slow   setup   +5452.788  +5452.788     -0.000  pass
+    views-check: shift  slow   hold      +20.969    +20.969     -0.000  pass
+    views-check: shift  fast   setup   +5685.670  +5686.004     +0.334  pass
+    views-check: shift  fast   hold       +9.053     +9.053     -0.000  pass
+    views-check: PASS, every view read back and 8 figures within 1.0 ps of sign-off

@@ -18,5 +18,13 @@ compared with r14's by SHA-256:
        hold -22.42 ps) and the same routed result below
    * - ``5_2_route.odb``
      - identical (the same violation counts pass by pass, 29,890 to 1)
+   * - ``5_4_eco_routed.odb``, ``5_4_eco.odb``, ``6_1_fill.odb``
+     - identical (the ECO's log gives the same figures line for line, and
+       its route the same single violation)
    * - ``scan_chains.tsv``
      - identical
+
+Only the global route's database differs as a file, and everything after it
+is the same, so the flow repeats exactly at the pinned thread count, with
+another run sharing the machine. The sign-off command was not run on r15,
+because its final fill database is r14's, byte for byte.

@@ -8,11 +8,12 @@ active-low reset, eight scan chains and one supply pair on an M8 and M9 mesh.
 Signals use M1 to M7. What the ports do is given in :doc:`interface`, and the
 internal structure in :doc:`specification`.
 
-The state of record is run r13 (``runs/r13.rst``). Sign-off passes on it, but
-the block is not signed off, because the project's correlation check fails
-(see Known limits). Figures that come from a run stand in the tables below
-with that run named. Coordinates are in um from the die origin at the
-southwest corner, and times are in ps.
+The state of record is run r14. The block is not signed off on it, because
+sign-off's routing check reports one spacing marker and the project's
+correlation check fails (see Known limits). Figures that come from a run stand
+in the tables below with that run named. The timing model and the readback of
+the views are still those of run r13. Coordinates are in um from the die
+origin at the southwest corner, and times are in ps.
 
 Outline
 -------
@@ -31,26 +32,26 @@ M1 to M9 over it (``flow/floorplan.tcl``).
      - run
    * - die (bounding box)
      - (0, 0) to (172.368, 174.96), 30,158 um2
-     - r13, ``6_final.odb``
+     - r14, ``6_final.odb``
    * - core
      - (0, 0.27) to (172.368, 174.69), one row inside the south and north
        edges
-     - r13
+     - r14
    * - notch
      - (102.6, 112.86) to (172.368, 174.96), 69.768 x 62.1
-     - r13
+     - r14
    * - notch inner corner
      - (102.6, 112.86)
-     - r13
+     - r14
    * - L (die less notch)
      - 25,825 um2
-     - r13
+     - r14
    * - placement keep-out beside the notch's west edge
      - (101.412, 112.86) to (102.492, 174.96)
-     - r13
+     - r14
    * - rows under the notch
      - end at y = 111.78, 1.08 um below the notch
-     - r13
+     - r14
 
 The four ``fakeram_256x128`` stand on the south edge and the five
 ``fakeregfile_128x64`` along the south and east edges under the notch. The
@@ -69,7 +70,7 @@ upward, from south to north on a vertical edge and from west to east on a
 horizontal one. On the west edge the response group is placed lowest, then
 clock and reset, then the request group, with 2 um between groups.
 
-.. list-table:: Pins of run r13, read from ``6_final.odb`` (pin centres)
+.. list-table:: Pins of run r14, read from ``6_final.odb`` (pin centres)
    :header-rows: 1
 
    * - interface
@@ -135,8 +136,8 @@ Clock and port timing
 ---------------------
 
 ``clk_core`` is the only clock. It enters on the west edge (see Pins). In
-run r13 the pin drives two ``BUFx8`` cells, the roots of the tree's two
-branches, one at (14.4, 80.2) next to the pin and one at (90.9, 87.5).
+run r14 the pin drives two ``BUFx8`` cells, the roots of the tree's two
+branches, one at (14.6, 80.2) next to the pin and one at (82.2, 88.8).
 
 Every output is driven by a flop and every input is captured by a flop after
 a few gates, so no path runs from an input port to an output port. The
@@ -181,12 +182,12 @@ reference from the sign-off command's ``at_mean_arrival`` procedure, which
 averages the arrival at every register clock pin of ``clk_core``, leaving out
 the SRAMs and the clock gates, and then names the register whose arrival is
 nearest that mean at every corner as the reference pin
-(``u_group_table.g_entry[8].ppage[23]`` in run r13). A top whose registers at
-these ports see the edge at the block's mean arrival therefore has the full
+(``u_age_matrix.older[319]`` at SS in run r14). A top whose registers at these
+ports see the edge at the block's mean arrival therefore has the full
 budget. Where they see it earlier or later, the difference must be counted
 against the budget.
 
-.. list-table:: Clock arrival at the block's registers, run r13 (ps)
+.. list-table:: Clock arrival at the block's registers, run r14 (ps)
    :header-rows: 1
 
    * - corner
@@ -195,33 +196,34 @@ against the budget.
      - port registers, farthest from the mean (sign-off)
      - SRAM clock pins
    * - SS
-     - 387.9
-     - 293.2 to 500.6
-     - 41.9 (``u_fill_in.fill_compare[95]``), limit 58.8
-     - 276.7 to 400.7
+     - 395.3
+     - 292.6 to 502.6
+     - 46.5 (``u_fill_in.fill_compare[26]``), limit 58.8
+     - 265.8 to 406.8
    * - TT
-     - 283.4
-     - 216.6 to 367.5
-     - 29.5
-     - 202.6 to 296.4
+     - 289.4
+     - 214.7 to 369.1
+     - 33.0
+     - 193.5 to 299.7
    * - FF
-     - 224.4
-     - 173.2 to 291.6
-     - 22.1
-     - 160.7 to 237.1
+     - 229.3
+     - 170.5 to 293.2
+     - 25.1
+     - 152.7 to 238.9
 
-The means and port skews are sign-off's figures on run r13
+The means and port skews are sign-off's figures on run r14
 (``clock_arrival_clk_core_func_*`` and the ``clocks`` check, 416 port
-registers). The earliest and latest arrivals, which include the 5% derates,
-and the SRAM clock pins were measured in an OpenROAD session on run r13's
-``6_final.odb`` with sign-off's SPEF of each corner (``SS.spef``,
+registers). The earliest and latest arrivals and the SRAM clock pins, all with
+the 5% derates, were measured on run r14's ``6_final.odb`` in one OpenROAD
+session per corner, each with sign-off's SPEF of that corner (``SS.spef``,
 ``TT.spef``, ``FF.spef``) and the ``func`` SDC. Those sessions read the same
-means and the same worst slacks as sign-off (setup and hold +0.19 and
-+15.53 ps at SS, +192.54 and +11.55 ps at TT, +294.27 and +1.65 ps at FF).
+means and the same worst slacks as sign-off (setup and hold +37.42 and
++20.97 ps at SS, +248.61 and +17.60 ps at TT, +331.67 and +9.05 ps at FF).
 
 The timing model of each corner (see Hand-off views) counts its arcs from the
 ``clk_core`` pin, so they include the insertion delay. Its inputs are modelled
-undriven.
+undriven. The models below were written from run r13's database, so their
+arcs do not reflect run r14's clock tree.
 
 .. list-table:: Timing model of run r13 (``make views``, ps, outputs at 10 fF)
    :header-rows: 1
@@ -263,8 +265,8 @@ undriven.
      - 600.0
      - 353.5
 
-Note that ``scan_in[7]`` presents 34.0 fF and ``scan_out[7]`` 29.3 fF at the
-slow corner, far more than any functional pin.
+Note that ``scan_in[7]`` presents 34.0 fF and ``scan_out[7]`` 29.3 fF in run
+r13's slow model, far more than any functional pin.
 
 Reset
 -----
@@ -290,7 +292,7 @@ edge by the scan pins. ``scan_en`` must be 0 in function and 1 for the whole
 of load and unload. It is also the test enable of every clock gate, so all
 gates are open in shift. Shift is timed at 100 MHz.
 
-.. list-table:: Scan chains of run r13 (``scan_chains.tsv``)
+.. list-table:: Scan chains of run r14 (``scan_chains.tsv``)
    :header-rows: 1
 
    * - chains
@@ -307,8 +309,8 @@ gates are open in shift. Shift is timed at 100 MHz.
 and again when the chains are put in clock-leaf order after the tree) gives
 each flop's chain, position from ``scan_in`` and whether the bit it holds is
 the complement of the bit at ``scan_in``. Pattern generation needs that
-file. On run r13
-``make check-scan`` shifted every chain on the final netlist.
+file. On run r14 ``make check-scan`` shifted every chain on the final netlist
+as listed.
 
 Power
 -----
@@ -346,7 +348,7 @@ that M3 to M7 stay free for signals.
 The top connects to the M9 straps, which are the block's supply pins. The
 abstract LEF also lists the M1, M2 and M8 shapes of each net as pin shapes.
 
-.. list-table:: M9 supply straps of run r13, read from ``6_final.odb``
+.. list-table:: M9 supply straps of run r14, read from ``6_final.odb``
    :header-rows: 1
 
    * - net
@@ -370,7 +372,7 @@ y. Each site is a 20 um pad, and it feeds its net at the points every 2 um
 along each M9 strap of that net under the pad. The points are generated by
 ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. Sites that
 fall in the notch have no strap under them and are left out. The committed
-file matches what the script writes from run r13's ``6_final.odb``.
+file matches what the script writes from run r14's ``6_final.odb``.
 
 .. list-table:: Bump sites assumed by the drop analysis
    :header-rows: 1
@@ -393,19 +395,19 @@ Each SRAM counts its Liberty power under the testbench workload plus 3 mW
 ``macro_mw`` in ``signoff/kittiwake_trq.limits.toml`` and the specification's
 Power grid section state. The drop limit is 2% per rail.
 
-.. list-table:: Power and drop, run r13 sign-off (TT, workload run)
+.. list-table:: Power and drop, run r14 sign-off (TT, workload run)
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 41.7 mW (estimate)
+     - 41.8 mW (estimate)
    * - SRAM power, including 19.5 mW of stated figures
      - 29.2 mW (estimate)
    * - drop, ``VDD``
-     - 1.13%, 7.91 mV (estimate)
+     - 1.04%, 7.27 mV (estimate)
    * - drop, ``VSS``
-     - 1.01%, 7.04 mV (estimate)
+     - 0.88%, 6.16 mV (estimate)
 
 The drop is measured from ideal supplies at the feed points. The top's own
 drop from the bumps to those points adds to it, so the chip's drop budget
@@ -465,9 +467,11 @@ cell at the LEF's size, and the netlist with each mode's SDC and the SPEF is
 timed at each corner against the sign-off report of the same database, within
 1 ps. The views must come from the database that sign-off judged (its hash is
 compared). ``make views-check-case`` shows the check failing on a copy whose
-``func`` SDC takes ``req_valid`` 15 ps late.
+``func`` SDC takes ``req_valid`` 15 ps late. Run r14's views have not been
+read back yet, so the table below compares run r13's views with run r13's
+sign-off.
 
-.. list-table:: Readback of run r13's views against sign-off (ps)
+.. list-table:: Readback of run r13's views against run r13's sign-off (ps)
    :header-rows: 1
 
    * - mode
@@ -540,42 +544,43 @@ what the next blocks on this flow start from.
      - ``flow/setup/fit_layer_rc.tcl``, fitted to OpenRCX extraction of a
        routed block (M1, M8 and M9 kept from the generator's first set)
      - r7 (20,585 nets; capacitance +3.4% mean and 17.6% rms error,
-       resistance -0.1% and 1.0%); used from r8 to r13
+       resistance -0.1% and 1.0%); used from r8 to r14
    * - setup and hold margin of each stage
      - ``flow/setup/margins.tsv``
      - by hand, from the slack that a routed run's 200 worst endpoints lose
        by sign-off
-     - r9: the tree 60 ps and global route 70 ps (r9 lost 51.3 and
-       66.5 ps), placement 150 ps (r9 lost 38.1 ps), and the floorplan kept
-       at 340 ps although r9 lost 426.6 ps
+     - r9 and r13, used in r14: the floorplan 470 ps and global route
+       80 ps, each the largest loss on record (426.6 ps in r9, 73.6 ps in
+       r13) plus 10%, rounded up to 10 ps, the tree 60 ps (r9 lost
+       51.3 ps) and placement 150 ps (r9 lost 38.1 ps)
 
-Run r13's correlation check found the global-route margin 3.6 ps short and the
-floorplan margin 25.7 ps short (below).
+The floorplan and global-route margins were raised after run r13's correlation
+check found them 25.7 ps and 3.6 ps short of that run's losses. On run r14
+every stage's margin covers its loss (401.8 ps from the floorplan, -26.0 ps
+from placement, 24.3 ps from the tree and 43.6 ps from global route).
 
 Known limits
 ------------
 
-Each row of ``signoff/pending`` is a target of the specification that run r13
-misses.
+``signoff/pending`` lists the targets of the specification that are not yet
+met, each with its figure and the run that measured it. Two items are open on
+run r14.
 
 .. list-table::
    :header-rows: 1
 
-   * - key
-     - figure, run r13
-   * - ``placed_count``
-     - 52,117 placed cells (``make check-cells``), 8.6% over the planned
-       48,000 and under the 96,000 ceiling; 5,581 of them are the tree
-       stage's hold buffers
-   * - ``route_correlation``
-     - 50 of the 500 worst endpoints beyond 5% between global-route and
-       extracted path delay (mean -2.09%, worst -13.20% at
-       ``u_request_in.req_ready``, where the ECO added a hold buffer after
-       global route)
-   * - ``stage_margins``
-     - the 200 worst endpoints lose 365.7 ps from the floorplan (margin 340)
-       and 73.6 ps from global route (margin 70); placement and the tree are
-       covered
+   * - item
+     - figure, run r14
+   * - routing (sign-off)
+     - one M2 spacing marker between
+       ``clknet_3_4__leaf_u_group_table.g_entry[29].alloc_clock`` and the
+       notch's routing obstruction at (102.594, 117.603)
+   * - route correlation (``make check-correlation`` with sign-off's
+       ``SS.spef``)
+     - 4 of the 500 worst global-route paths beyond 5% between global-route
+       and extracted path delay (mean -0.63%), the worst +5.78% at
+       ``u_request_in.req_ready`` with the estimate above the extraction.
+       No cell was changed after global route
 
 The SRAM views of the kit (``fakeram_256x128``, ``fakeregfile_128x64``) are
 typical only, so every figure that rests on them is an estimate:
@@ -591,8 +596,8 @@ The views carry further limits that an integrator must allow for:
 * The abstract LEF's ``SIZE`` is the bounding box. Its obstructions cover the
   L only, so the top must let the walker overlap the macro in the notch.
 * The GDS holds no SRAM layout, and sign-off's DRC and LVS took the SRAMs as
-  black boxes by their LEF pins. The DRC deck ran on 65 of the die's 324
-  windows, and LVS traced metal and vias to cell pins without device
+  black boxes by their LEF pins. In run r14 the DRC deck ran on 65 of the
+  die's 324 windows, and LVS traced metal and vias to cell pins without device
   extraction, since the kit has no LVS deck.
 * The kit has one RC rule set, so the SS, TT and FF parasitics are one
   extraction, and the corners differ only in their cell libraries.

@@ -11,8 +11,8 @@ internal structure in :doc:`specification`.
 The state of record is run r14. The block is not signed off on it, because
 sign-off's routing check reports one spacing marker and the project's
 correlation check fails (see Known limits). Figures that come from a run stand
-in the tables below with that run named. The timing model and the readback of
-the views are still those of run r13. Coordinates are in um from the die
+in the tables below with that run named. The timing model table is still
+that of run r13. Coordinates are in um from the die
 origin at the southwest corner, and times are in ps.
 
 Outline
@@ -467,11 +467,9 @@ cell at the LEF's size, and the netlist with each mode's SDC and the SPEF is
 timed at each corner against the sign-off report of the same database, within
 1 ps. The views must come from the database that sign-off judged (its hash is
 compared). ``make views-check-case`` shows the check failing on a copy whose
-``func`` SDC takes ``req_valid`` 15 ps late. Run r14's views have not been
-read back yet, so the table below compares run r13's views with run r13's
-sign-off.
+``func`` SDC takes ``req_valid`` 15 ps late.
 
-.. list-table:: Readback of run r13's views against run r13's sign-off (ps)
+.. list-table:: Readback of run r14's views against run r14's sign-off (ps)
    :header-rows: 1
 
    * - mode
@@ -482,31 +480,31 @@ sign-off.
      - hold, readback
    * - ``func``
      - SS
-     - +0.188
-     - +0.188
-     - +15.532
-     - +15.532
+     - +37.418
+     - +37.418
+     - +20.969
+     - +20.969
    * - ``func``
      - FF
-     - +294.268
-     - +294.525
-     - +1.654
-     - +1.654
+     - +331.668
+     - +332.002
+     - +9.053
+     - +9.053
    * - ``shift``
      - SS
-     - +5354.189
-     - +5354.189
-     - +15.532
-     - +15.532
+     - +5452.788
+     - +5452.788
+     - +20.969
+     - +20.969
    * - ``shift``
      - FF
-     - +5648.269
-     - +5648.526
-     - +1.654
-     - +1.654
+     - +5685.670
+     - +5686.004
+     - +9.053
+     - +9.053
 
 At the fast corner the written SDC keeps the slow corner's reference pin, where
-sign-off picks its own, which moves the ``req_valid`` path by 0.26 ps. The
+sign-off picks its own, which moves the fast corner's slacks by 0.33 ps on run r14 (0.26 ps on r13). The
 kit's SEQ files are read without the clock gates' falling-arc condition, as
 sign-off reads them: with that condition no rising edge passes a gate held
 open by ``scan_en``, and no path to a gated register is timed in ``shift``.
@@ -544,7 +542,9 @@ what the next blocks on this flow start from.
      - ``flow/setup/fit_layer_rc.tcl``, fitted to OpenRCX extraction of a
        routed block (M1, M8 and M9 kept from the generator's first set)
      - r7 (20,585 nets; capacitance +3.4% mean and 17.6% rms error,
-       resistance -0.1% and 1.0%); used from r8 to r14
+       resistance -0.1% and 1.0%); used from r8 to r14. Against OpenRCX on
+       r14's final database it reads capacitance +5.7% mean and 20.1% rms,
+       resistance -0.1% and 1.1% (``flow/setup/fit_layer_rc.tcl``)
    * - setup and hold margin of each stage
      - ``flow/setup/margins.tsv``
      - by hand, from the slack that a routed run's 200 worst endpoints lose

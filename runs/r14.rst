@@ -148,8 +148,10 @@ Own checks
 ----------
 
 ``make signoff`` at 78c5859 ran the own checks of that commit, whose
-correlation check still compared each endpoint's own worst paths. The
-same-path check of commit a6b1303 was then run on r14's databases
+correlation check still compared each endpoint's own worst paths. It read 374
+of 500 endpoints beyond 5% (mean +1.67%, worst +9.24%), with 465 of the 500
+worst paths at the end starting at another register than at global route.
+The same-path check of commit a6b1303 was then run on r14's databases
 (``scripts/correlation.tcl`` with OpenRCX, 7 minutes)::
 
     endpoints mean error  mean |error| worst error beyond 5% not found cells changed result

@@ -25,8 +25,9 @@ chain often hung from different clock leaves, behind different clock gates.
 On r13's tree with those cells taken out, shift paths between flops of one
 leaf had 20.2 ps of hold slack at the fast corner (median of 2,034), and
 those between the branches of different gates 7.1 ps (median of 5,239), under
-the tree stage's 15 ps hold margin. Ordered by leaf, 7,582 of the 9,399 shift
-paths stay inside one leaf.
+the tree stage's 15 ps hold margin. Put in leaf order on that same
+tree database (a trial outside the flow), 7,582 of the 9,399 shift paths stay
+inside one leaf, and those under 15 ps fall from 5,000 to 1,062.
 
 r13's worst setup path (``req_valid`` to ``u_request_in.req_ready``, +0.19 ps
 at sign-off) took an HB4xp67 from the ECO's hold repair on the port net, which

@@ -28,7 +28,7 @@ cts:
 
 # global route by the project's own step (flow/global_route.tcl), then the flow's later stages
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/global_route.tcl \
-  $(PROJECT_ROOT)/flow/sram_clock.tcl
+  $(PROJECT_ROOT)/flow/sram_clock.tcl $(PROJECT_ROOT)/flow/outline.tcl $(PROJECT_ROOT)/flow/notch_tracks.tcl
 	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	test -s $@ && test -s $(FLOW_RESULTS)/5_1_grt.sdc
 

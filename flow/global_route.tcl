@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] sram_clock.tcl]
 
+# tracks beside the notch that hold a wire but no via are obstructed (flow/notch_tracks.tcl)
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] notch_tracks.tcl]
+notch_track_blocks [ord::get_db_block]
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose

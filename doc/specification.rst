@@ -274,6 +274,23 @@ with one violation, an M2 line end beside the notch's west edge. Cells keep
 1.08 um short of it; with that keep-out (run ``r10``) both detailed routes
 ended with no violation by the router's count.
 
+Run ``r14`` ended both routes with the same kind of violation: an M3 wire on
+the last track outside the west edge (x = 102.573 um, 18 nm from the
+obstruction, which is M3's spacing) took a VIA23 at 117.603 um, whose M2
+enclosure reaches 14 nm past the via's centre and so stood 13 nm from the
+obstruction. That track can hold a wire but no via to M2 or M4 (M4 keeps
+72 nm from a shape as wide as the notch), so a route that enters it beside the
+notch cannot leave it there, and twenty passes did not move it. Before global
+route, ``flow/notch_tracks.tcl`` checks, for each routing layer, the last track
+outside the edge that runs parallel to it against the enclosures of the kit's
+vias to the layers above and below, with each layer's spacing to a shape as
+wide as the notch, and grows that layer's obstruction over every track where a
+via breaks it. On this outline it blocks two M3 tracks (x = 102.537 and
+102.573 um) along the west edge; on M2 and M4 to M7 the last legal track
+already takes its vias, and the south edge has no such track. Both global and
+detailed route see the grown obstruction, and it lies inside the L, so the
+abstract's obstructions are unchanged.
+
 Clock tree
 ----------
 

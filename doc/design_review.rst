@@ -310,7 +310,10 @@ block. Each has a check or run that shows it and a fix at its cause.
        off the 500 worst paths.
      - run ``r14``: no cell of the 500 worst global-route paths changed
        after global route; the request path reads 448.9 ps at the end
-       (r13 533.0 ps)
+       (r13 533.0 ps). Run ``r16``: the ECO added 19 buffers and 35 delay
+       cells and swapped four flavours, and 130 of the 500 paths carry one
+       of them (errors -3.62% to +0.82%), so this finding is open again
+       there
    * - RV-03
      - Thread count not pinned. Run ``r13`` ran at 14 threads, while
        ``flow/flow.mk`` defaulted to 8, and detailed route and repair depend
@@ -328,7 +331,9 @@ block. Each has a check or run that shows it and a fix at its cause.
      - The chains are put in clock-leaf order after the tree
        (``flow/scan_reorder.tcl``).
      - ``make hold-classes``: scan shift 5,018 in r13 and 1,105 in r14,
-       1,668 in all (r13 5,581); r14 ends with 48,074 placed cells (``make check-cells``)
+       1,668 in all (r13 5,581); r14 ends with 48,074 placed cells (``make check-cells``);
+       run ``r16``'s tree inserted 1,312 delay cells (its log) and it ends
+       with 47,943 placed cells
    * - RV-05
      - Floorplan margin. The table kept 340 ps against measured losses of
        426.6 ps (``r9``) and 365.7 ps (``r13``), and the floorplan's -810 ps
@@ -345,4 +350,6 @@ block. Each has a check or run that shows it and a fix at its cause.
      - medium
      - RV-02 and RV-04, and a rerun at the pinned thread count.
      - run ``r14`` at sign-off: setup +37.4 ps at SS, hold +9.1 ps at FF;
-       run ``r15`` reproduced r14's databases byte for byte through the ECO
+       run ``r15`` reproduced r14's databases byte for byte through the ECO.
+       Run ``r16`` (SIGNOFF PASS): setup +26.7 ps, hold +5.2 ps; its rerun
+       ``r17`` was stopped after five routing passes, with the same counts

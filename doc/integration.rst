@@ -8,11 +8,16 @@ active-low reset, eight scan chains and one supply pair on an M8 and M9 mesh.
 Signals use M1 to M7. What the ports do is given in :doc:`interface`, and the
 internal structure in :doc:`specification`.
 
-The state of record is run r14. The block is not signed off on it, because
-sign-off's routing check reports one spacing marker and the project's
-correlation check fails (see Known limits). Figures that come from a run stand
-in the tables below with that run named. The timing model table is still
-that of run r13. Coordinates are in um from the die
+The run of record is now run r16, on which the sign-off command gives
+SIGNOFF PASS and the project's route-correlation check fails on 5 of 500 paths
+(runs/r16.rst). The tables below were written from run r14 and have not yet
+been brought to r16; each figure names its run, and r16's sign-off figures
+(setup +26.7 ps at SS, hold +5.2 ps at FF, clock slew 50.2 ps, port skew
+42.9 ps, 41.9 mW, drop 0.88% VDD and 0.83% VSS) and its view readback are in
+runs/r16.rst. The timing model table is still that of run r13. Run r16 adds
+one obstruction inside the L: M3 from x = 102.537 to 102.600 um along the
+notch's west edge (``flow/notch_tracks.tcl``), which the abstract's
+obstructions already cover. Coordinates are in um from the die
 origin at the southwest corner, and times are in ps.
 
 Outline

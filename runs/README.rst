@@ -241,6 +241,32 @@ and fill.
      - as r14 (1 router violation)
      - as r14
      - as r14
+   * - r16
+     - d887c07, clean checkout in the workspace, 12 threads
+     - ``make signoff`` (synthesis to GDS with the ECO, sign-off run, own
+       checks); the notch's via-less M3 tracks obstructed, layer RC fitted
+       on r14
+     - +12.3 (placement), +57.2 (tree, after repair), +51.0 (global route,
+       after repair), +14.0 (routed), +26.7 (ECO route; sign-off, SS)
+     - 0 (tree to sign-off)
+     - +14.8 (tree), +10.5 (global route), -1.2 (routed), +5.2 (ECO route;
+       sign-off, FF)
+     - none
+     - 0 router violations in both routes; SIGNOFF PASS (routing, DRC and
+       LVS pass); route correlation fails on 5 of 500 paths
+     - 47,943
+     - 7,506 of cells (sign-off), die 30,158
+   * - r17
+     - d887c07, clean checkout, 12 threads
+     - the same flow again beside r16; paused during r16's route and
+       stopped after its detailed route's fifth pass (runs/r16.rst)
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - the same violation counts as r16 through pass 5
+     - not reached
+     - not reached
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`.

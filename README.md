@@ -7,49 +7,48 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r14, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r14/layout.png)
+![layout of run r16, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r16/layout.png)
 
-The block is not signed off. Run r14, the run of record, is `make signoff`
-on a clean checkout of commit 78c5859 at the pinned 12 threads, and the
-sign-off command gives SIGNOFF FAIL on one item: routing, with one M2 spacing
-between a clock net and the notch's routing obstruction at (102.594,
-117.603) um. Every other check of the command passes, with setup +37.4 ps at
-SS and hold +9.1 ps at FF. Of the project's own checks, scan shift,
-four-state, cells and floorplan pass, and so do the stage margins. Route
-correlation fails on 4 of the 500 paths, whose global-route estimate is
-5.0% to 5.8% above the extracted delay (no cell of theirs changed after
-global route). Both misses stand in `signoff/pending` with their figures and
-causes, and [runs/r14.rst](runs/r14.rst) has the run. Run r15, the same
-commit at the same thread count, gave the same databases through the ECO.
-The RTL is frozen at commit 164cb5c.
+The block passes sign-off: run r16, the run of record, is `make signoff` on
+a clean checkout of commit d887c07 at the pinned 12 threads, and the
+sign-off command gives SIGNOFF PASS (28 checks passed, the die-area goal
+included), with setup +26.7 ps at SS and hold +5.2 ps at FF. Of the
+project's own checks on the same database, scan shift, four-state, cells,
+floorplan and the stage margins pass. Route correlation does not: 5 of the
+500 worst global-route paths have a global-route estimate 5.2% to 6.0% below
+the extracted delay, so the closure of sign-off and both correlation figures
+on one run is still open, in `signoff/pending` with its figure and cause.
+[runs/r16.rst](runs/r16.rst) has the run. The RTL is frozen at commit
+164cb5c. Release 1.0 is not made: it waits for a run that closes the
+correlation figure too, and for a second clean `make signoff` of its commit.
 
 ## Targets
 
 Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
-r14's GDS, as `make signoff` runs it. The flow figures are the flow's own
+r16's GDS, as `make signoff` runs it. The flow figures are the flow's own
 estimates, and the figures of the project's checks name their make target.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +37.4 ps at sign-off (`u_age_matrix.ready[3]` to `u_age_matrix.woken_over_limit`); TT +248.6 ps, FF +331.7 ps | r14 (runs/r14.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | +9.1 ps at FF, +17.6 ps at TT, +21.0 ps at SS, met in both modes | r14 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r14 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r14 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 13.9% of 48,074 | r14, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 48,074 (+0.2%), of which 1,708 are hold delay cells (r13: 52,117 and 5,716) | r14, `make check-cells`, `make hold-classes` |
-| starting utilization of the L | 54% | 54.54% of the core L in a 172.368 x 174.96 um box (56.95% at the end) | r14, `make check-floorplan` |
-| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r14 sign-off (goals) |
-| global-route overflow | none | none | r14 |
-| DRC, LVS, routing | no error beyond a stock block's | not met: routing has one M2 spacing of `clknet_3_4__leaf_u_group_table.g_entry[29].alloc_clock` to the notch's obstruction; DRC (on the 65 of 324 windows that the command draws) and LVS pass | r14 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 47.3 ps; 46.5 ps | r14 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r14 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.8 mW at TT; drop 1.04% VDD, 0.88% VSS | r14 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r14 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r14 sign-off |
-| four-state control outputs after reset | no X | none in 336 edges | r14, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r14, `make check-scan` |
-| route-estimate correlation | within 5% on 500 paths | not met: 4 of 500 beyond 5% (mean -0.63%, mean of magnitudes 0.95%, worst +5.78% at `u_request_in.req_ready`) | r14, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 401.8 ps against 470, placement -26.0 against 150, tree 24.3 against 60, global route 43.6 against 80 | r14, `make check-correlation` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +26.7 ps at sign-off (`u_fill_in.fill_compare[46]` to the fill gate of group-table entry 28); TT +216.2 ps, FF +307.2 ps | r16 (runs/r16.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +5.2 ps at FF, +11.2 ps at TT, +18.5 ps at SS, met in both modes | r16 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r16 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r16 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 13.3% of 47,943 | r16, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 47,943 (-0.1%), of which 1,379 hold delay cells were inserted (1,312 by the tree, 32 at global route, 35 by the ECO; r13: 52,117 placed and 5,716 delay cells) | r16, `make check-cells` |
+| starting utilization of the L | 54% | 54.54% of the core L in a 172.368 x 174.96 um box (56.87% at the end) | r16, `make check-floorplan` |
+| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r16 sign-off (goals) |
+| global-route overflow | none | none | r16 |
+| DRC, LVS, routing | no error beyond a stock block's | met: no router violation, short or open; DRC and LVS pass | r16 |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 50.2 ps; 42.9 ps | r16 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r16 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.9 mW at TT; drop 0.88% VDD, 0.83% VSS | r16 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r16 sign-off |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r16 sign-off |
+| four-state control outputs after reset | no X | none in 336 edges | r16, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r16, `make check-scan` |
+| route-estimate correlation | within 5% on 500 paths | not met: 5 of 500 beyond 5% (mean -1.60%, mean of magnitudes 1.74%, worst -6.04% at `u_group_table.g_entry[29].page[17]`) | r16, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 410.2 ps against 470, placement 4.3 against 150, tree 30.0 against 60, global route 59.2 against 80 | r16, `make check-correlation` |
 
 ## Using the repository
 
@@ -72,8 +71,8 @@ threads.
 | `make check-correlation-bad` | must see the correlation check fail on a copy of the final database with two delay cells on the worst global-route path (about 9 minutes) |
 | `make hold-classes` | counts hold repair's delay cells by path class (scan shift, SRAM inputs, ports, functional) on a database after the tree |
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
-| `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode (`kittiwake_trq_func.sdc`, `kittiwake_trq_shift.sdc`) whose port budgets are numbers against a named clock pin, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r14's final database, about 5 minutes). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
-| `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with each mode's SDC and the SPEF at each corner, timed against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r14's views every slack of both modes is within 0.34 ps of sign-off (func setup +37.418 ps at SS and +332.002 ps at FF against +331.668, hold +20.969 and +9.053 ps), in under 3 minutes at 2 jobs; `make views-check-case` must see it fail on a copy whose func SDC takes `req_valid` 15 ps late (`tests/cases/views_late_request.sed`) |
+| `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode (`kittiwake_trq_func.sdc`, `kittiwake_trq_shift.sdc`) whose port budgets are numbers against a named clock pin, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r16's final database, about 5 minutes). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
+| `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with each mode's SDC and the SPEF at each corner, timed against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r16's views every slack of both modes is within 0.26 ps of sign-off (func setup +26.696 ps at SS and +307.403 ps at FF against +307.150, hold +18.502 and +5.239 ps), in under 3 minutes at 2 jobs; `make views-check-case` must see it fail on a copy whose func SDC takes `req_valid` 15 ps late (`tests/cases/views_late_request.sed`) |
 | `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout, at the pinned 12 threads (`flow/flow.mk`); a run of record adds `SIGNOFF_RECORD=--record` |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its

@@ -2,6 +2,7 @@
 #   LAYER_RC=build/setup/layer_rc.tcl openroad -no_init -exit flow/setup/fit_layer_rc.tcl
 # LAYER_RC is the table that the run used. The result goes to LAYER_RC_OUT, by default
 # flow/setup/layer_rc.tcl, which setup.mk then prefers to the first set.
+# flow/setup/fit_grt_rc.py then scales the fitted table to the global-route estimate.
 
 foreach name {ROUTED_ODB RUN PLATFORM_DIR LAYER_RC} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {

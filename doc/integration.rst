@@ -8,17 +8,16 @@ active-low reset, eight scan chains and one supply pair on an M8 and M9 mesh.
 Signals use M1 to M7. What the ports do is given in :doc:`interface`, and the
 internal structure in :doc:`specification`.
 
-The run of record is now run r16, on which the sign-off command gives
-SIGNOFF PASS and the project's route-correlation check fails on 5 of 500 paths
-(runs/r16.rst). The tables below were written from run r14 and have not yet
-been brought to r16; each figure names its run, and r16's sign-off figures
-(setup +26.7 ps at SS, hold +5.2 ps at FF, clock slew 50.2 ps, port skew
-42.9 ps, 41.9 mW, drop 0.88% VDD and 0.83% VSS) and its view readback are in
-runs/r16.rst. The timing model table is still that of run r13. Run r16 adds
-one obstruction inside the L: M3 from x = 102.537 to 102.600 um along the
-notch's west edge (``flow/notch_tracks.tcl``), which the abstract's
-obstructions already cover. Coordinates are in um from the die
-origin at the southwest corner, and times are in ps.
+The figures below are from run r16, the run of record (runs/r16.rst), unless
+a table or paragraph names another source. ``scripts/integration_figures.tcl``
+prints them from a run's build folder, so that the next run can be measured in
+the same way::
+
+    FIGURES_BUILD=build openroad -no_init -exit scripts/integration_figures.tcl
+
+It stops with exit status 1 on a missing file or a report line that it cannot
+read. Coordinates are in um from the die origin at the southwest corner, and
+times are in ps.
 
 Outline
 -------
@@ -27,9 +26,12 @@ The outline is set by ``flow/config.mk`` and ``flow/outline.tcl``. The notch
 edges are snapped to a 5.13 um grid, so the notch takes 40.5% of the width
 and 35.5% of the height. It holds no rows, cells, wires or supply grid,
 because the floorplan puts a placement blockage and routing obstructions on
-M1 to M9 over it (``flow/floorplan.tcl``).
+M1 to M9 over it (``flow/floorplan.tcl``). Before global route
+``flow/notch_tracks.tcl`` also obstructs M3 over the two tracks beside the
+notch's west edge, where a via would break the spacing of M2 or M4 to the
+notch. The abstract's obstructions already cover that strip.
 
-.. list-table::
+.. list-table:: Outline of run r16, read from ``6_final.odb``
    :header-rows: 1
 
    * - item
@@ -37,26 +39,29 @@ M1 to M9 over it (``flow/floorplan.tcl``).
      - run
    * - die (bounding box)
      - (0, 0) to (172.368, 174.96), 30,158 um2
-     - r14, ``6_final.odb``
+     - r16, ``6_final.odb``
    * - core
      - (0, 0.27) to (172.368, 174.69), one row inside the south and north
        edges
-     - r14
+     - r16
    * - notch
      - (102.6, 112.86) to (172.368, 174.96), 69.768 x 62.1
-     - r14
+     - r16
    * - notch inner corner
      - (102.6, 112.86)
-     - r14
+     - r16
    * - L (die less notch)
      - 25,825 um2
-     - r14
+     - r16
    * - placement keep-out beside the notch's west edge
      - (101.412, 112.86) to (102.492, 174.96)
-     - r14
+     - r16
+   * - M3 obstruction beside the notch's west edge
+     - (102.537, 112.86) to (102.6, 174.96)
+     - r16
    * - rows under the notch
      - end at y = 111.78, 1.08 um below the notch
-     - r14
+     - r16
 
 The four ``fakeram_256x128`` stand on the south edge and the five
 ``fakeregfile_128x64`` along the south and east edges under the notch. The
@@ -75,7 +80,7 @@ upward, from south to north on a vertical edge and from west to east on a
 horizontal one. On the west edge the response group is placed lowest, then
 clock and reset, then the request group, with 2 um between groups.
 
-.. list-table:: Pins of run r14, read from ``6_final.odb`` (pin centres)
+.. list-table:: Pins of run r16, read from ``6_final.odb`` (pin centres)
    :header-rows: 1
 
    * - interface
@@ -141,8 +146,9 @@ Clock and port timing
 ---------------------
 
 ``clk_core`` is the only clock. It enters on the west edge (see Pins). In
-run r14 the pin drives two ``BUFx8`` cells, the roots of the tree's two
-branches, one at (14.6, 80.2) next to the pin and one at (82.2, 88.8).
+run r16 the pin drives two ``BUFx8`` cells, the roots of the tree's two
+branches, one with its origin at (14.9, 80.5) next to the pin and one at
+(91.5, 86.7).
 
 Every output is driven by a flop and every input is captured by a flop after
 a few gates, so no path runs from an input port to an output port. The
@@ -150,7 +156,8 @@ constraints are ``constraints/kittiwake_trq.sdc``, with the mode chosen by
 ``SDC_MODE`` (``func`` or ``shift``), and the limits are the specification's
 (``signoff/kittiwake_trq.limits.toml``).
 
-.. list-table:: Port budgets (time outside the block, ps)
+.. list-table:: Port budgets (time outside the block, ps), as run r16's
+   written SDC carries them
    :header-rows: 1
 
    * - ports
@@ -187,12 +194,12 @@ reference from the sign-off command's ``at_mean_arrival`` procedure, which
 averages the arrival at every register clock pin of ``clk_core``, leaving out
 the SRAMs and the clock gates, and then names the register whose arrival is
 nearest that mean at every corner as the reference pin
-(``u_age_matrix.older[319]`` at SS in run r14). A top whose registers at these
-ports see the edge at the block's mean arrival therefore has the full
-budget. Where they see it earlier or later, the difference must be counted
-against the budget.
+(``u_group_table.g_entry[14].ppage[16]`` at SS in run r16). A top whose
+registers at these ports see the edge at the block's mean arrival therefore
+has the full budget. Where they see it earlier or later, the difference must
+be counted against the budget.
 
-.. list-table:: Clock arrival at the block's registers, run r14 (ps)
+.. list-table:: Clock arrival at the block's registers, run r16 (ps)
    :header-rows: 1
 
    * - corner
@@ -201,77 +208,85 @@ against the budget.
      - port registers, farthest from the mean (sign-off)
      - SRAM clock pins
    * - SS
-     - 395.3
-     - 292.6 to 502.6
-     - 46.5 (``u_fill_in.fill_compare[26]``), limit 58.8
-     - 265.8 to 406.8
+     - 393.0
+     - 296.1 to 503.9
+     - 42.9 (``u_miss_queue.head[48]``), limit 58.8
+     - 255.4 to 412.1
    * - TT
-     - 289.4
-     - 214.7 to 369.1
-     - 33.0
-     - 193.5 to 299.7
+     - 289.9
+     - 219.8 to 373.1
+     - 30.3
+     - 189.9 to 307.7
    * - FF
-     - 229.3
-     - 170.5 to 293.2
-     - 25.1
-     - 152.7 to 238.9
+     - 230.9
+     - 175.8 to 298.0
+     - 23.6
+     - 152.4 to 247.9
 
-The means and port skews are sign-off's figures on run r14
+The means and port skews are sign-off's figures on run r16
 (``clock_arrival_clk_core_func_*`` and the ``clocks`` check, 416 port
 registers). The earliest and latest arrivals and the SRAM clock pins, all with
-the 5% derates, were measured on run r14's ``6_final.odb`` in one OpenROAD
-session per corner, each with sign-off's SPEF of that corner (``SS.spef``,
-``TT.spef``, ``FF.spef``) and the ``func`` SDC. Those sessions read the same
-means and the same worst slacks as sign-off (setup and hold +37.42 and
-+20.97 ps at SS, +248.61 and +17.60 ps at TT, +331.67 and +9.05 ps at FF).
+the 5% derates, were measured on run r16's ``6_final.odb`` in one OpenROAD
+session with all three corners, each with sign-off's SPEF of that corner
+(``SS.spef``, ``TT.spef``, ``FF.spef``), and the ``func`` SDC of the views.
+The earliest register is ``u_miss_queue.g_ring[2].stored[63]`` and the latest
+``u_group_table.g_entry[13].way[1]`` at every corner. The session reads the
+same means as sign-off, and the same worst slacks at SS (setup +26.70 ps, hold
++18.50 ps) and for hold at TT and FF (+11.17 and +5.24 ps). Its setup slacks at
+TT and FF (+215.90 and +307.40 ps) differ from sign-off's (+216.20 and
++307.15 ps), because the written SDC times the port budgets against the slow
+corner's reference pin (see Hand-off views), and at both corners sign-off's
+worst setup path starts at ``req_valid``.
 
 The timing model of each corner (see Hand-off views) counts its arcs from the
 ``clk_core`` pin, so they include the insertion delay. Its inputs are modelled
-undriven. The models below were written from run r13's database, so their
-arcs do not reflect run r14's clock tree.
+undriven. Each figure below is the larger of the rise and fall values over the
+pins of its row.
 
-.. list-table:: Timing model of run r13 (``make views``, ps, outputs at 10 fF)
+.. list-table:: Timing model of run r16 (``make views-only``, ps, outputs at
+   10 fF)
    :header-rows: 1
 
    * - figure
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``clk_core`` pin capacitance
-     - 17.5 fF
      - 17.8 fF
+     - 18.1 fF
    * - clock tree path, shortest to longest
-     - 291.3 to 499.3
-     - 169.1 to 287.9
+     - 268.8 to 505.4
+     - 160.4 to 295.1
    * - request inputs, worst setup and hold
-     - 152.0 (``req_valid``), 268.4
-     - 53.7, 167.2
+     - 91.7 (``req_valid``), 276.9
+     - 33.6 (``req_valid``), 162.9
    * - ``rsp_ready``, setup and hold
-     - -14.4, 218.1
-     - -38.6, 140.8
+     - -4.4, 211.9
+     - -37.7, 143.6
    * - ``rst_n``, setup and hold
-     - -37.0, 231.4
-     - -48.6, 144.9
+     - -47.2, 239.7
+     - -53.4, 154.3
    * - ``walk_credit``, setup and hold
-     - 37.8, 141.1
-     - -17.9, 105.6
+     - 47.9, 125.6
+     - -17.1, 103.1
    * - fill inputs, worst setup and hold
-     - -64.3, 275.3
-     - -53.7, 171.1
+     - -65.5, 268.6
+     - -58.6, 170.9
    * - ``scan_in``, worst setup and hold
-     - -148.7, 279.3
-     - -109.2, 170.8
+     - -63.2, 262.5
+     - -66.5, 167.4
    * - clock to output, request and response ports
-     - 577.9 (``req_ready``)
-     - 317.9
+     - 562.1 (``req_ready``)
+     - 318.8 (``rsp_valid``)
    * - clock to output, walker and fill ports
-     - 653.0 (``fill_ready``)
-     - 357.7
+     - 684.1 (``walk_valid``)
+     - 368.4 (``walk_valid``)
    * - clock to output, ``scan_out``
-     - 600.0
-     - 353.5
+     - 598.3
+     - 368.7
 
-Note that ``scan_in[7]`` presents 34.0 fF and ``scan_out[7]`` 29.3 fF in run
-r13's slow model, far more than any functional pin.
+Note that ``scan_out[6]`` presents 36.6 fF in both of run r16's models, twice
+the largest functional pin (``clk_core``). No ``scan_in`` pin presents more
+than 10.5 fF.
 
 Reset
 -----
@@ -297,7 +312,7 @@ edge by the scan pins. ``scan_en`` must be 0 in function and 1 for the whole
 of load and unload. It is also the test enable of every clock gate, so all
 gates are open in shift. Shift is timed at 100 MHz.
 
-.. list-table:: Scan chains of run r14 (``scan_chains.tsv``)
+.. list-table:: Scan chains of run r16 (``scan_chains.tsv``)
    :header-rows: 1
 
    * - chains
@@ -314,7 +329,7 @@ gates are open in shift. Shift is timed at 100 MHz.
 and again when the chains are put in clock-leaf order after the tree) gives
 each flop's chain, position from ``scan_in`` and whether the bit it holds is
 the complement of the bit at ``scan_in``. Pattern generation needs that
-file. On run r14 ``make check-scan`` shifted every chain on the final netlist
+file. On run r16 ``make check-scan`` shifted every chain on the final netlist
 as listed.
 
 Power
@@ -326,7 +341,7 @@ straps over the whole L, and M5 straps over each SRAM only, which reach its M4
 supply pins. Via stacks join the rails to M9 directly, two cuts wide, so
 that M3 to M7 stay free for signals.
 
-.. list-table::
+.. list-table:: Supply grid of run r16, read from ``6_final.odb`` (um)
    :header-rows: 1
 
    * - layer
@@ -353,7 +368,7 @@ that M3 to M7 stay free for signals.
 The top connects to the M9 straps, which are the block's supply pins. The
 abstract LEF also lists the M1, M2 and M8 shapes of each net as pin shapes.
 
-.. list-table:: M9 supply straps of run r14, read from ``6_final.odb``
+.. list-table:: M9 supply straps of run r16, read from ``6_final.odb``
    :header-rows: 1
 
    * - net
@@ -368,8 +383,8 @@ abstract LEF also lists the M1, M2 and M8 shapes of each net as pin shapes.
    * - ``VSS``
      - x = 5.24 + 6.48 k, k = 0 to 25
      - 26
-     - the 15 west of the notch run y = 0.23 to 174.73, the 11 below it
-       stop at y = 111.985
+     - the 15 west of the notch run to y = 174.73, the 11 below it stop
+       at y = 111.985; each starts at y = 0.23 or 0.261
 
 Sign-off judges the static drop with the supplies ideal at bump sites on a
 50 um pitch for each net, ``VSS`` offset from ``VDD`` by half a pitch in x and
@@ -377,9 +392,10 @@ y. Each site is a 20 um pad, and it feeds its net at the points every 2 um
 along each M9 strap of that net under the pad. The points are generated by
 ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. Sites that
 fall in the notch have no strap under them and are left out. The committed
-file matches what the script writes from run r14's ``6_final.odb``.
+file matches what the script writes from run r16's ``6_final.odb``, and
+sign-off fed each net at its 297 points.
 
-.. list-table:: Bump sites assumed by the drop analysis
+.. list-table:: Bump sites assumed by the drop analysis, on run r16's M9 straps
    :header-rows: 1
 
    * - net
@@ -400,19 +416,19 @@ Each SRAM counts its Liberty power under the testbench workload plus 3 mW
 ``macro_mw`` in ``signoff/kittiwake_trq.limits.toml`` and the specification's
 Power grid section state. The drop limit is 2% per rail.
 
-.. list-table:: Power and drop, run r14 sign-off (TT, workload run)
+.. list-table:: Power and drop, run r16 sign-off (TT, workload run)
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 41.8 mW (estimate)
+     - 41.9 mW (estimate)
    * - SRAM power, including 19.5 mW of stated figures
      - 29.2 mW (estimate)
    * - drop, ``VDD``
-     - 1.04%, 7.27 mV (estimate)
+     - 0.88%, 6.17 mV (estimate)
    * - drop, ``VSS``
-     - 0.88%, 6.16 mV (estimate)
+     - 0.83%, 5.82 mV (estimate)
 
 The drop is measured from ideal supplies at the feed points. The top's own
 drop from the bumps to those points adds to it, so the chip's drop budget
@@ -474,7 +490,7 @@ timed at each corner against the sign-off report of the same database, within
 compared). ``make views-check-case`` shows the check failing on a copy whose
 ``func`` SDC takes ``req_valid`` 15 ps late.
 
-.. list-table:: Readback of run r14's views against run r14's sign-off (ps)
+.. list-table:: Readback of run r16's views against run r16's sign-off (ps)
    :header-rows: 1
 
    * - mode
@@ -485,34 +501,35 @@ compared). ``make views-check-case`` shows the check failing on a copy whose
      - hold, readback
    * - ``func``
      - SS
-     - +37.418
-     - +37.418
-     - +20.969
-     - +20.969
+     - +26.696
+     - +26.696
+     - +18.502
+     - +18.502
    * - ``func``
      - FF
-     - +331.668
-     - +332.002
-     - +9.053
-     - +9.053
+     - +307.150
+     - +307.403
+     - +5.239
+     - +5.239
    * - ``shift``
      - SS
-     - +5452.788
-     - +5452.788
-     - +20.969
-     - +20.969
+     - +5411.037
+     - +5411.037
+     - +18.502
+     - +18.502
    * - ``shift``
      - FF
-     - +5685.670
-     - +5686.004
-     - +9.053
-     - +9.053
+     - +5661.152
+     - +5661.404
+     - +5.239
+     - +5.239
 
 At the fast corner the written SDC keeps the slow corner's reference pin, where
-sign-off picks its own, which moves the fast corner's slacks by 0.33 ps on run r14 (0.26 ps on r13). The
-kit's SEQ files are read without the clock gates' falling-arc condition, as
-sign-off reads them: with that condition no rising edge passes a gate held
-open by ``scan_en``, and no path to a gated register is timed in ``shift``.
+sign-off picks its own, which moves the fast corner's setup slacks by 0.25 ps
+on run r16. The kit's SEQ files are read without the clock gates' falling-arc
+condition, as sign-off reads them: with that condition no rising edge passes a
+gate held open by ``scan_en``, and no path to a gated register is timed in
+``shift``.
 
 Inherited set-up
 ----------------
@@ -545,47 +562,51 @@ what the next blocks on this flow start from.
    * - per-layer R and C for placement and global route
      - ``flow/setup/layer_rc.tcl``
      - ``flow/setup/fit_layer_rc.tcl``, fitted to OpenRCX extraction of a
-       routed block (M1, M8 and M9 kept from the generator's first set)
-     - r7 (20,585 nets; capacitance +3.4% mean and 17.6% rms error,
-       resistance -0.1% and 1.0%); used from r8 to r14. Against OpenRCX on
-       r14's final database it reads capacitance +5.7% mean and 20.1% rms,
-       resistance -0.1% and 1.1% (``flow/setup/fit_layer_rc.tcl``)
+       routed block (M1, M8 and M9 kept from the table before). Then
+       ``flow/setup/fit_grt_rc.py`` scales the R and C of every layer and
+       the ``-signal`` wire RC, so that the global-route estimate
+       (``flow/setup/grt_spef.tcl``) of a run matches the extraction of its
+       final database in driver-to-sink resistance and net capacitance. Via
+       resistance and the ``-clock`` wire RC are not scaled
+     - fitted on r14 (21,950 nets; capacitance +3.6% mean and 18.9% rms
+       error, resistance +0.0% and 1.1%) and used unscaled by r16. Scaled on
+       r16 (47,655 nets and 68,194 sinks; resistance x1.3337, capacitance
+       x0.9152), first used by r18. Runs r8 to r14 used the fit on r7
    * - setup and hold margin of each stage
      - ``flow/setup/margins.tsv``
      - by hand, from the slack that a routed run's 200 worst endpoints lose
        by sign-off
-     - r9 and r13, used in r14: the floorplan 470 ps and global route
-       80 ps, each the largest loss on record (426.6 ps in r9, 73.6 ps in
-       r13) plus 10%, rounded up to 10 ps, the tree 60 ps (r9 lost
-       51.3 ps) and placement 150 ps (r9 lost 38.1 ps)
+     - r9 and r13, used in r14 and r16: the floorplan 470 ps and global
+       route 80 ps, each the largest loss on record (426.6 ps in r9,
+       73.6 ps in r13) plus 10%, rounded up to 10 ps, the tree 60 ps (r9
+       lost 51.3 ps) and placement 150 ps (r9 lost 38.1 ps)
 
 The floorplan and global-route margins were raised after run r13's correlation
-check found them 25.7 ps and 3.6 ps short of that run's losses. On run r14
-every stage's margin covers its loss (401.8 ps from the floorplan, -26.0 ps
-from placement, 24.3 ps from the tree and 43.6 ps from global route).
+check found them 25.7 ps and 3.6 ps short of that run's losses. On run r16
+every stage's margin covers its loss (410.2 ps from the floorplan, 4.3 ps
+from placement, 30.0 ps from the tree and 59.2 ps from global route).
 
 Known limits
 ------------
 
 ``signoff/pending`` lists the targets of the specification that are not yet
-met, each with its figure and the run that measured it. Two items are open on
-run r14.
+met, each with its figure and the run that measured it. Sign-off passes on run
+r16, and one item of the project's own checks is open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run r14
-   * - routing (sign-off)
-     - one M2 spacing marker between
-       ``clknet_3_4__leaf_u_group_table.g_entry[29].alloc_clock`` and the
-       notch's routing obstruction at (102.594, 117.603)
-   * - route correlation (``make check-correlation`` with sign-off's
-       ``SS.spef``)
-     - 4 of the 500 worst global-route paths beyond 5% between global-route
-       and extracted path delay (mean -0.63%), the worst +5.78% at
-       ``u_request_in.req_ready`` with the estimate above the extraction.
-       No cell was changed after global route
+     - figure, run r16
+   * - route correlation (``make check-correlation``, OpenRCX extraction of
+       the final database)
+     - 5 of the 500 worst global-route paths beyond 5% between global-route
+       and extracted path delay (mean -1.60%), all with the estimate below
+       the extraction, the worst -6.04% at
+       ``u_group_table.g_entry[29].page[17]``. None of the five has a cell
+       changed after global route. 130 of the 500 paths carry a cell that a
+       later stage added or changed. The layer RC scaled on r16 (see
+       Inherited set-up) is first used by run r18
 
 The SRAM views of the kit (``fakeram_256x128``, ``fakeregfile_128x64``) are
 typical only, so every figure that rests on them is an estimate:
@@ -601,7 +622,7 @@ The views carry further limits that an integrator must allow for:
 * The abstract LEF's ``SIZE`` is the bounding box. Its obstructions cover the
   L only, so the top must let the walker overlap the macro in the notch.
 * The GDS holds no SRAM layout, and sign-off's DRC and LVS took the SRAMs as
-  black boxes by their LEF pins. In run r14 the DRC deck ran on 65 of the
+  black boxes by their LEF pins. In run r16 the DRC deck ran on 65 of the
   die's 324 windows, and LVS traced metal and vias to cell pins without device
   extraction, since the kit has no LVS deck.
 * The kit has one RC rule set, so the SS, TT and FF parasitics are one

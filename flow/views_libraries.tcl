@@ -7,11 +7,14 @@ proc corner_libraries { platform_dir corner folder } {
     slow {
       set code SS
     }
+    typical {
+      set code TT
+    }
     fast {
       set code FF
     }
     default {
-      error "corner_libraries: the corner must be slow or fast, not '$corner'"
+      error "corner_libraries: the corner must be slow, typical or fast, not '$corner'"
     }
   }
   set libraries {}

@@ -344,6 +344,21 @@ fitted layer RC (``flow/setup/layer_rc.tcl``), and the final database is timed
 with OpenRCX extraction or a given SPEF (``make check-correlation``,
 ``scripts/correlation.tcl``).
 
+The layer RC is set in two steps. ``flow/setup/fit_layer_rc.tcl`` fits each
+layer's resistance and capacitance per micron to OpenRCX on a routed run's
+detailed-route lengths, where on run r14 the net resistance came out within
+1.1% rms. That alone leaves the global-route estimate slow by a few percent on
+the paths with long, high-fanout nets, because the detailed route reaches a
+sink along a longer path than the global route's Steiner tree. On run r16 the
+extracted driver-to-sink resistance was 1.33 times the estimate's, summed over
+68,194 sinks, while the total wire resistance of the same nets agreed within
+2%, and the estimate's net capacitance was 1.09 times the extracted one
+because the global route puts pins at gcell centres. ``flow/setup/fit_grt_rc.py``
+therefore scales every layer's resistance and capacitance by those two ratios,
+measured between ``estimate_parasitics -global_routing`` on ``5_1_grt.odb``
+(``flow/setup/grt_spef.tcl``) and OpenRCX on the final database of the same
+run. Via resistance and the clock tree's wire RC are kept.
+
 .. list-table::
    :header-rows: 1
 

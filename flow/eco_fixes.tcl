@@ -464,7 +464,17 @@ proc eco_data_slew { } {
     }
     set chunks [lsort -real -index 0 $chunks]
     set buffered 0
-    foreach chunk [lrange $chunks 1 end] {
+
+    # A nearest group farther than the span from its driver gets a buffer beside the driver,
+    # so that the long wire has a strong driver. In run r18 a hold cell on scan_in[5] drove
+    # one load 46 um away, which has no second group, and read 320.7 ps after the route.
+    set first 1
+    if { [lindex $chunks 0 0] > $span } {
+      set first 0
+      lset chunks 0 1 $dx
+      lset chunks 0 2 $dy
+    }
+    foreach chunk [lrange $chunks $first end] {
       lassign $chunk d cx cy members
       set pins {}
       foreach load $members {

@@ -109,13 +109,16 @@ export VT_SWAP_SETUP_GUARD = 30
 # -71.9 ps to -37.5 ps with two each. Clock-pin slew: sign-off's limit is 60 ps at TT, which read
 # 0.91 of the slow corner's slew on r10pre's worst pin (68.2 against 75.2 ps), so a leaf with a
 # pin over 60 ps at the slow corner gets a twin of its buffer for the group of its sinks farther
-# from it (two groups by place). Data slew: nets with a pin over 288 ps (the 0.32 ns limit less
+# from it (two groups by place), and again while the far group left to it lies more than
+# 20 um from it on average (in run r18 pins 40 to 58 um from a BUFx8 leaf read 67 to 75 ps at
+# TT, and pins within 5 um read 34 ps). Data slew: nets with a pin over 288 ps (the 0.32 ns limit less
 # 10%) at either corner are cut into groups of 25 um, each but the driver's own behind a BUFx6f;
 # a port's own buffer over 288 ps takes a BUFx6f.
 export ECO_PORT_SKEW_CLOCK = clk_core
 export ECO_PORT_SKEW_PS = 45
 export ECO_PORT_SKEW_CELL = BUFx2_ASAP7_75t_L
 export ECO_CLOCK_SLEW_PS = 60
+export ECO_CLOCK_TWIN_REACH_UM = 20
 export ECO_SLEW_LIMIT_PS = 288
 export ECO_SLEW_SPAN_UM = 25
 export ECO_SLEW_CELL = BUFx6f_ASAP7_75t_L

@@ -334,39 +334,63 @@ proc eco_clock_slew { } {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list [expr { abs($x - $bx) + abs($y - $by) }] $iterm $x $y]
     }
-    set far [eco_far_cluster $sinks]
-    if { [llength $far] == 0 } {
-      continue
-    }
-    set sx 0.0
-    set sy 0.0
-    set pins {}
-    foreach sink $far {
-      lassign $sink d iterm x y
-      set sx [expr { $sx + $x }]
-      set sy [expr { $sy + $y }]
-      lappend pins [eco_sta_pin $iterm]
-    }
-    lassign [eco_location [expr { $sx / [llength $far] }] [expr { $sy / [llength $far] }]] cx cy
-    set name eco_clock_twin_$added
-    insert_buffer -buffer_cell [[$buffer getMaster] getName] -net [eco_sta_net $net] \
-      -load_pins $pins -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
-    # the new buffer drives the far sinks: it hangs from the parent net, beside the old
-    # buffer, not below it
-    # (through the timer's own edit commands)
-    set twin [[eco_driver [[lindex $far 0 1] getNet]] getInst]
-    foreach iterm [$twin getITerms] {
-      if { [$iterm isInputSignal] } {
-        set pin [eco_sta_pin $iterm]
-        disconnect_pin [eco_sta_net $net] $pin
-        connect_pin [eco_sta_net $parent] $pin
+    # Split again while the buffer's own far group lies beyond the reach. In run r18 one twin
+    # took the east sinks of group-table entry 25's leaf, and the three west ones, 58 um from
+    # the buffer, still read 74.7 ps at TT.
+    set reach [ord::microns_to_dbu $::env(ECO_CLOCK_TWIN_REACH_UM)]
+    set twins 0
+    while { 1 } {
+      set far [eco_far_cluster $sinks]
+      if { [llength $far] == 0 } {
+        break
       }
+      if { $twins > 0 } {
+        set total 0.0
+        foreach sink $far {
+          set total [expr { $total + [lindex $sink 0] }]
+        }
+        if { $total / [llength $far] < $reach } {
+          break
+        }
+      }
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach sink $far {
+        lassign $sink d iterm x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+        lappend pins [eco_sta_pin $iterm]
+      }
+      lassign [eco_location [expr { $sx / [llength $far] }] [expr { $sy / [llength $far] }]] cx cy
+      set name eco_clock_twin_$added
+      insert_buffer -buffer_cell [[$buffer getMaster] getName] -net [eco_sta_net $net] \
+        -load_pins $pins -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+      # the new buffer drives the far sinks: it hangs from the parent net, beside the old
+      # buffer, not below it
+      # (through the timer's own edit commands)
+      set twin [[eco_driver [[lindex $far 0 1] getNet]] getInst]
+      foreach iterm [$twin getITerms] {
+        if { [$iterm isInputSignal] } {
+          set pin [eco_sta_pin $iterm]
+          disconnect_pin [eco_sta_net $net] $pin
+          connect_pin [eco_sta_net $parent] $pin
+        }
+      }
+      [[lindex $far 0 1] getNet] setSigType CLOCK
+      set name [$twin getName]
+      puts [format "ECO clock slew: %s split, %d of %d sinks to %s at (%.1f, %.1f) um" $net_name \
+        [llength $far] [llength $sinks] $name $cx $cy]
+      incr added
+      incr twins
+      set kept {}
+      foreach sink $sinks {
+        if { [lsearch -exact -index 1 $far [lindex $sink 1]] < 0 } {
+          lappend kept $sink
+        }
+      }
+      set sinks $kept
     }
-    [[lindex $far 0 1] getNet] setSigType CLOCK
-    set name [$twin getName]
-    puts [format "ECO clock slew: %s split, %d of %d sinks to %s at (%.1f, %.1f) um" $net_name \
-      [llength $far] [llength $sinks] $name $cx $cy]
-    incr added
   }
   return $added
 }

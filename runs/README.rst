@@ -267,6 +267,43 @@ and fill.
      - the same violation counts as r16 through pass 5
      - not reached
      - not reached
+   * - r18
+     - c340039, clean checkout in the workspace, 12 threads
+     - ``make signoff``; layer RC scaled to r16's global-route estimate
+       (runs/r18.rst)
+     - +7.0 (placement), +61.7 (tree, after repair), +80.1 (global route,
+       after repair), +10.2 (routed), +25.2 (ECO route; sign-off, SS)
+     - 0 (tree to sign-off)
+     - +15.0 (tree), +10.5 (global route), +2.6 (routed), +10.7 (sign-off,
+       FF)
+     - none
+     - 0 router violations; SIGNOFF FAIL on electrical (one data pin at
+       320.7 ps) and clocks (74.7 ps at TT); route correlation fails on 8 of
+       500 paths
+     - 48,098
+     - 7,518 of cells (sign-off), die 30,158
+   * - r19
+     - d3e79ea, r18's databases through the fill cells, 12 threads
+     - the ECO again with the data-slew fix; stopped during its route
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - not reached
+     - not reached
+     - not reached
+   * - r20
+     - e822a9d, r18's databases through the fill cells, 12 threads
+     - ``make signoff`` from the ECO on, with the data-slew and clock-twin
+       fixes (runs/r18.rst)
+     - +24.7 (ECO route; sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - none
+     - 0 router violations; SIGNOFF PASS (29 passed); route correlation
+       fails on 8 of 500 paths
+     - 48,116
+     - 7,521 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`.

@@ -14,13 +14,23 @@ a clean checkout of commit d887c07 at the pinned 12 threads, and the
 sign-off command gives SIGNOFF PASS (28 checks passed, the die-area goal
 included), with setup +26.7 ps at SS and hold +5.2 ps at FF. Of the
 project's own checks on the same database, scan shift, four-state, cells,
-floorplan and the stage margins pass. Route correlation does not: 5 of the
-500 worst global-route paths have a global-route estimate 5.2% to 6.0% below
-the extracted delay, so the closure of sign-off and both correlation figures
-on one run is still open, in `signoff/pending` with its figure and cause.
-[runs/r16.rst](runs/r16.rst) has the run. The RTL is frozen at commit
-164cb5c. Release 1.0 is not made: it waits for a run that closes the
-correlation figure too, and for a second clean `make signoff` of its commit.
+floorplan and the stage margins pass. Route correlation does not, so the
+block is not signed off on both correlation figures. The miss stays in
+`signoff/pending` after three attempts, with its best figure (r16: 5 of the
+500 worst global-route paths beyond 5%, worst -6.04%) and its cause.
+[runs/r16.rst](runs/r16.rst) has the run.
+
+The current commit adds the third attempt and two ECO fixes. Run r18, a clean
+`make signoff` of c340039 with the layer RC scaled to the global-route
+estimate, failed sign-off on one data pin's slew and eight clock pins' slew
+and still missed correlation (8 of 500). Run r20 restarted r18 from its
+fill-cell database at e822a9d, with the ECO's data-slew and clock-twin
+fixes. It gives SIGNOFF PASS (29 checks, setup +24.7 ps, hold +9.4 ps, clock
+slew 46.5 ps) and misses correlation on 8 of 500 paths
+([runs/r18.rst](runs/r18.rst)). A clean `make signoff` of the current commit
+has not been run. The RTL is frozen at commit 164cb5c. Release 1.0 is not
+made: it waits for that clean run and a second clean `make signoff` of the
+release commit.
 
 ## Targets
 

@@ -313,7 +313,9 @@ block. Each has a check or run that shows it and a fix at its cause.
        (r13 533.0 ps). Run ``r16``: the ECO added 19 buffers and 35 delay
        cells and swapped four flavours, and 130 of the 500 paths carry one
        of them (errors -3.62% to +0.82%), so this finding is open again
-       there
+       there. Run ``r21`` (run of record): 1 of the 500 paths carries ECO
+       cells (five flavour swaps on the fill gate of group-table entry 23,
+       +9.18%)
    * - RV-03
      - Thread count not pinned. Run ``r13`` ran at 14 threads, while
        ``flow/flow.mk`` defaulted to 8, and detailed route and repair depend
@@ -352,4 +354,7 @@ block. Each has a check or run that shows it and a fix at its cause.
      - run ``r14`` at sign-off: setup +37.4 ps at SS, hold +9.1 ps at FF;
        run ``r15`` reproduced r14's databases byte for byte through the ECO.
        Run ``r16`` (SIGNOFF PASS): setup +26.7 ps, hold +5.2 ps; its rerun
-       ``r17`` was stopped after five routing passes, with the same counts
+       ``r17`` was stopped after five routing passes, with the same counts.
+       Run ``r21`` (SIGNOFF PASS, clean checkout of 814d082): setup
+       +24.7 ps, hold +9.4 ps, the same figures as run ``r20``, which
+       restarted the same flow from r18's databases

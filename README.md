@@ -7,58 +7,58 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r16, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r16/layout.png)
+![layout of run r21, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r21/layout.png)
 
-The block passes sign-off: run r16, the run of record, is `make signoff` on
-a clean checkout of commit d887c07 at the pinned 12 threads, and the
+The block passes sign-off: run r21, the run of record, is `make signoff` on
+a clean checkout of commit 814d082 at the pinned 12 threads, and the
 sign-off command gives SIGNOFF PASS (28 checks passed, the die-area goal
-included), with setup +26.7 ps at SS and hold +5.2 ps at FF. Of the
+included), with setup +24.7 ps at SS and hold +9.4 ps at FF. Of the
 project's own checks on the same database, scan shift, four-state, cells,
 floorplan and the stage margins pass. Route correlation does not, so the
-block is not signed off on both correlation figures. The miss stays in
-`signoff/pending` after three attempts, with its best figure (r16: 5 of the
-500 worst global-route paths beyond 5%, worst -6.04%) and its cause.
-[runs/r16.rst](runs/r16.rst) has the run.
+block is not signed off on both correlation figures, and `make signoff`
+exits non-zero on that check. The miss stays in `signoff/pending` after
+three attempts (same-path comparison, layer RC refitted on routed wires,
+layer RC scaled to the global-route estimate), with its best figure (run
+r16: 5 of the 500 worst global-route paths beyond 5%, worst -6.04%) and its
+cause. On r21 it is 8 of 500 (worst +9.18%, mean -1.87%).
+[runs/r21.rst](runs/r21.rst) has the run; r21 repeats every figure of run
+r20, the stage restart of the same flow ([runs/r18.rst](runs/r18.rst)). The
+RTL is frozen at commit 164cb5c.
 
-The current commit adds the third attempt and two ECO fixes. Run r18, a clean
-`make signoff` of c340039 with the layer RC scaled to the global-route
-estimate, failed sign-off on one data pin's slew and eight clock pins' slew
-and still missed correlation (8 of 500). Run r20 restarted r18 from its
-fill-cell database at e822a9d, with the ECO's data-slew and clock-twin
-fixes. It gives SIGNOFF PASS (29 checks, setup +24.7 ps, hold +9.4 ps, clock
-slew 46.5 ps) and misses correlation on 8 of 500 paths
-([runs/r18.rst](runs/r18.rst)). A clean `make signoff` of the current commit
-has not been run. The RTL is frozen at commit 164cb5c. Release 1.0 is not
-made: it waits for that clean run and a second clean `make signoff` of the
-release commit.
+The hand-off views were written from r21's database. `make views-check`
+fails on them: setup at the fast corner reads back 2.1 ps better than
+sign-off in both modes (tolerance 1 ps); every other row and file passes
+(runs/r21.rst). `doc/integration.rst` still gives run r16's
+figures. Release 1.0 is not made: it waits for the integration notes at the
+run of record and a second clean `make signoff` of the release commit.
 
 ## Targets
 
 Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
-r16's GDS, as `make signoff` runs it. The flow figures are the flow's own
+r21's GDS, as `make signoff` runs it. The flow figures are the flow's own
 estimates, and the figures of the project's checks name their make target.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +26.7 ps at sign-off (`u_fill_in.fill_compare[46]` to the fill gate of group-table entry 28); TT +216.2 ps, FF +307.2 ps | r16 (runs/r16.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | +5.2 ps at FF, +11.2 ps at TT, +18.5 ps at SS, met in both modes | r16 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r16 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r16 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 13.3% of 47,943 | r16, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 47,943 (-0.1%), of which 1,379 hold delay cells were inserted (1,312 by the tree, 32 at global route, 35 by the ECO; r13: 52,117 placed and 5,716 delay cells) | r16, `make check-cells` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +24.7 ps at sign-off | r21 (runs/r21.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +9.4 ps at FF, met in both modes | r21 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r21 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r21 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 13.0% (6,274 of 48,116) | r21, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 48,116 (+0.2%); the tree inserted 1,661 hold delay cells and global route 11 (their logs; r13: 52,117 placed and 5,716 delay cells) | r21, `make check-cells` |
 | starting utilization of the L | 54% | 54.54% of the core L in a 172.368 x 174.96 um box (56.87% at the end) | r16, `make check-floorplan` |
-| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r16 sign-off (goals) |
-| global-route overflow | none | none | r16 |
-| DRC, LVS, routing | no error beyond a stock block's | met: no router violation, short or open; DRC and LVS pass | r16 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 50.2 ps; 42.9 ps | r16 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r16 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.9 mW at TT; drop 0.88% VDD, 0.83% VSS | r16 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r16 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r16 sign-off |
-| four-state control outputs after reset | no X | none in 336 edges | r16, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r16, `make check-scan` |
-| route-estimate correlation | within 5% on 500 paths | not met: 5 of 500 beyond 5% (mean -1.60%, mean of magnitudes 1.74%, worst -6.04% at `u_group_table.g_entry[29].page[17]`) | r16, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 410.2 ps against 470, placement 4.3 against 150, tree 30.0 against 60, global route 59.2 against 80 | r16, `make check-correlation` |
+| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r21 sign-off (goals) |
+| global-route overflow | none | none | r21 |
+| DRC, LVS, routing | no error beyond a stock block's | met: no router violation, short or open; DRC and LVS pass | r21 |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 46.5 ps; 33.7 ps | r21 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r21 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.8 mW at TT; drop 0.96% VDD, 0.85% VSS | r21 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r16 sign-off; r21 sign-off passes bench, coverage and mutants |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r21 sign-off |
+| four-state control outputs after reset | no X | none | r21, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r21, `make check-scan` |
+| route-estimate correlation | within 5% on 500 paths | not met: 8 of 500 beyond 5% (mean -1.87%, mean of magnitudes 1.90%, worst +9.18% at `u_group_table.g_entry[23].u_fill_gate.u_cell/ENA`); best of the three attempts r16, 5 of 500 | r21, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 391.9 ps against 470, placement -10.8 against 150, tree 20.1 against 60, global route 51.9 against 80 | r21, `make check-correlation` |
 
 ## Using the repository
 

@@ -52,9 +52,14 @@ reads 2.098 ps better than sign-off in both modes (func +312.090 against
     views-check: func   fast   hold       +9.405     +9.405     +0.000  pass
     views-check: shift  fast   setup   +5663.992  +5666.090     +2.098  FAIL
 
-The likely cause, not yet shown path by path, is the one the check's
-tolerance allows for: the written SDC keeps the port budgets' reference
-register that the slow corner chose, and at the fast corner sign-off picks
-its own (0.26 ps on run r13, 2.1 ps here). The miss stays listed until the
-worst fast-corner setup path of both is read. ``doc/integration.rst`` still
+Both readbacks and sign-off end the worst fast-corner setup path at
+``u_request_in.req_ready$_DFF_P_/D`` from the port ``req_valid``. The
+written SDC counts that port's budget from the register the slow corner
+chose (``u_group_table.g_entry[26].list_tail[4]$_DFFE_PP_/CLK``, as in
+sign-off's SS ``effective.sdc``), while sign-off's FF ``effective.sdc``
+counts it from ``u_group_table.g_entry[28].page[15]$_DFFE_PP_/CLK``. The
+2.1 ps is the difference of those two registers' clock arrival at FF (0.26
+ps on run r13, which the 1 ps tolerance was set from). The fix, an SDC
+written at each corner from that corner's reference register, is not made;
+the miss stays listed. ``doc/integration.rst`` still
 gives run r16's figures and was not brought to r21.

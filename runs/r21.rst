@@ -35,6 +35,50 @@ its guides, ended at +24.70 and hold +9.41 ps, as in r20, and every sign-off
 figure above, the cell count, the correlation lines and the stage margins
 equal r20's.
 
+Against run r13
+---------------
+
+r13 is the sign-off that closure started from (runs/r13.rst); r13's
+correlation figure is its old one, which compared different paths (RV-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - r21
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed, die-area goal included
+   * - setup SS, hold FF
+     - +0.19 ps (``req_valid`` to ``u_request_in.req_ready``), +1.65 ps
+     - +24.7 ps, +9.4 ps
+   * - clock slew TT, port skew SS
+     - 44.8 ps, 41.9 ps
+     - 46.5 ps, 33.7 ps
+   * - power, drop VDD and VSS
+     - 41.7 mW; 1.13%, 1.01%
+     - 41.8 mW; 0.96%, 0.85%
+   * - placed cells; tree's hold delay cells
+     - 52,117; 5,581
+     - 48,116; 1,661
+   * - global-route wire
+     - 537,901 um
+     - 555,439 um
+   * - route correlation
+     - 50 of 500 beyond 5% (different paths)
+     - 8 of 500 beyond 5% (same paths), mean -1.87%
+   * - floorplan and global-route margins
+     - short
+     - pass (391.9 ps against 470, 51.9 against 80)
+
+Tools
+-----
+
+signoff 1.6d; OpenROAD 26Q2 with OpenROAD-flow-scripts in /opt/orfs; Yosys
+0.69 with read_slang; KLayout 0.30.8; Verilator 5.046; Icarus Verilog 13.0,
+versions of signoff and openroad read with --version and -version on the run's machine, the others as the machine's probe lists them.
+
 Views
 -----
 

@@ -92,10 +92,11 @@ views: final
 views-only:
 	test -s $(VIEWS_DB) && test -s $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	rm -f $(VIEWS_DIR)/kittiwake_trq.sdc $(VIEWS_DIR)/kittiwake_trq_modes.sdc
+	rm -f $(VIEWS_DIR)/*.sdc
 	VIEWS_CORNER=slow VIEWS_MODE=func $(VIEWS_SESSION) > $(VIEWS_WORK)/slow_func.log 2>&1
 	VIEWS_CORNER=fast VIEWS_MODE=func $(VIEWS_SESSION) > $(VIEWS_WORK)/fast_func.log 2>&1
 	VIEWS_CORNER=slow VIEWS_MODE=shift $(VIEWS_SESSION) > $(VIEWS_WORK)/slow_shift.log 2>&1
+	VIEWS_CORNER=fast VIEWS_MODE=shift $(VIEWS_SESSION) > $(VIEWS_WORK)/fast_shift.log 2>&1
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/kittiwake_trq.gds
 	cp $(dir $(VIEWS_DB))scan_chains.tsv $(VIEWS_DIR)/scan_chains.tsv
 	cd $(dir $(VIEWS_DB)) && sha256sum $(notdir $(VIEWS_DB)) > $(VIEWS_DIR)/database.sha256
@@ -104,10 +105,10 @@ views-only:
 VIEWS_REFERENCE ?= $(PROJECT_ROOT)/build/signoff/kittiwake_trq/report.json
 VIEWS_CHECK_WORK ?= $(PROJECT_ROOT)/build/views_check
 
-# The SPEF is the same extraction as sign-off's and the netlist comes from the same database,
-# so the figures differ only by the written SDC's rounding (0.0001 ps) and, at the fast corner,
-# by the reference register of the port budgets, which the SDC keeps from the slow corner
-# (0.26 ps on run r13). The tolerance is about four times that.
+# The SPEF is the same extraction as sign-off's, the netlist comes from the same database and
+# each corner has its own SDC with that corner's reference register for the port budgets, so the
+# figures differ only by the written SDC's rounding (0.0001 ps). When the fast corner read the
+# slow corner's SDC, the difference was 0.26 ps on run r13 and 2.1 ps on run r21.
 VIEWS_TOLERANCE_PS ?= 1.0
 VIEWS_CHECK_JOBS ?= 1
 VIEWS_CHECK = $(PROJECT_ROOT)/scripts/views_check.py --reference $(VIEWS_REFERENCE) \
@@ -118,14 +119,16 @@ VIEWS_CASE = $(VIEWS_CHECK_WORK)/late_request
 views-check:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_WORK)/views
 
-# the check must fail on a copy of the views whose func SDC takes req_valid 15 ps late
+# the check must fail on a copy of the views whose func SDCs take req_valid 15 ps late
+VIEWS_CASE_SDC = kittiwake_trq_func_slow.sdc kittiwake_trq_func_fast.sdc
 views-check-case:
 	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)/views
 	ln -s $(VIEWS_DIR)/* $(VIEWS_CASE)/views/
-	rm $(VIEWS_CASE)/views/kittiwake_trq_func.sdc
-	sed -f $(PROJECT_ROOT)/tests/cases/views_late_request.sed $(VIEWS_DIR)/kittiwake_trq_func.sdc \
-	  > $(VIEWS_CASE)/views/kittiwake_trq_func.sdc
-	! cmp -s $(VIEWS_DIR)/kittiwake_trq_func.sdc $(VIEWS_CASE)/views/kittiwake_trq_func.sdc
+	for sdc in $(VIEWS_CASE_SDC); do \
+	  rm $(VIEWS_CASE)/views/$$sdc && \
+	  sed -f $(PROJECT_ROOT)/tests/cases/views_late_request.sed $(VIEWS_DIR)/$$sdc > $(VIEWS_CASE)/views/$$sdc && \
+	  ! cmp -s $(VIEWS_DIR)/$$sdc $(VIEWS_CASE)/views/$$sdc || exit 1; \
+	done
 	$(VIEWS_CHECK) --views $(VIEWS_CASE)/views --work $(VIEWS_CASE)/work > $(VIEWS_CASE)/check.out 2>&1; \
 	  status=$$?; cat $(VIEWS_CASE)/check.out; test $$status -eq 1
 	grep -Eq '^views-check: func +slow +setup( +[-+][0-9.]+){3} +FAIL$$' $(VIEWS_CASE)/check.out

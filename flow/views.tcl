@@ -36,12 +36,12 @@ set ::env(SDC_MODE) $mode
 read_sdc $project/constraints/kittiwake_trq.sdc
 
 # The written SDC gives each port budget as a number against the register that at_mean_arrival
-# chose at the slow corner, so it reads without /opt/signoff/sdc.tcl. At the fast corner
-# sign-off picks its own register, which moved the port paths by 0.26 ps on run r13. It is written
-# ahead of the timing model's undriven inputs, so that it keeps the port drivers.
-if { $corner eq "slow" } {
-  write_sdc -no_timestamp $views/kittiwake_trq_$mode.sdc
-}
+# chose at this corner, so it reads without /opt/signoff/sdc.tcl. The register differs between the
+# corners (run r21: g_entry[26].list_tail[4] at the slow corner, g_entry[28].page[15] at the fast),
+# so each corner has an SDC of its own; with the slow corner's SDC the fast corner read setup
+# 2.1 ps better than sign-off on run r21. It is written ahead of the timing model's undriven
+# inputs, so that it keeps the port drivers.
+write_sdc -no_timestamp $views/kittiwake_trq_${mode}_$corner.sdc
 
 # timing model, functional mode only
 # The timing model counts the input driver into every arc, so the top would read hold from

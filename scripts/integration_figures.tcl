@@ -60,7 +60,8 @@ set database $results/6_final.odb
 foreach path [list $database $signoff/report.json $signoff/parasitics/SS.spef \
                 $signoff/parasitics/TT.spef $signoff/parasitics/FF.spef \
                 $views/database.sha256 $views/kittiwake_trq_slow.lib $views/kittiwake_trq_fast.lib \
-                $views/kittiwake_trq_func.sdc $views/kittiwake_trq_shift.sdc $views/scan_chains.tsv \
+                $views/kittiwake_trq_func_slow.sdc $views/kittiwake_trq_func_fast.sdc \
+                $views/kittiwake_trq_shift_slow.sdc $views/kittiwake_trq_shift_fast.sdc $views/scan_chains.tsv \
                 $build/views_check.log $build/flow/logs/asap7/kittiwake_trq/base/correlation.log \
                 $build/checks/scan_shift/sim.log $project/signoff/power_sources.toml] {
   need $path
@@ -536,7 +537,9 @@ dict for {corner role} $corners {
   }
   read_spef -corner $corner $signoff/parasitics/$corner.spef
 }
-read_sdc $views/kittiwake_trq_func.sdc
+# The slow corner's SDC: its port budgets count from the slow corner's reference register, so at
+# FF the port paths may read a few ps off sign-off, which picks the fast corner's register.
+read_sdc $views/kittiwake_trq_func_slow.sdc
 
 dict for {corner role} $corners {
   foreach {side check} {max setup min hold} {
@@ -637,12 +640,12 @@ set port_rows {
   "scan enable" {scan_en}
   "scan outputs" {scan_out*}
 }
-foreach mode {func shift} {
+foreach {mode corner} {func slow func fast shift slow shift fast} {
   set budgets {}
   set references {}
-  foreach line [split [read_file $views/kittiwake_trq_$mode.sdc] "\n"] {
+  foreach line [split [read_file $views/kittiwake_trq_${mode}_$corner.sdc] "\n"] {
     if { [regexp {^create_clock -name clk_core -period ([0-9.]+)} $line -> period] } {
-      figure constraints $mode "period $period ps"
+      figure constraints "$mode $corner" "period $period ps"
     }
     set budget {^set_(input|output)_delay ([-0-9.]+) .* -(min|max) .*-reference_pin \[get_pins \{([^\}]+)\}\] }
     append budget {\[get_ports \{([^\}]+)\}\]$}
@@ -659,17 +662,17 @@ foreach mode {func shift} {
       }
     }
     if { $row eq "" } {
-      fail "$mode SDC: port $port is in no row of the budget table"
+      fail "$mode $corner SDC: port $port is in no row of the budget table"
     }
     dict lappend budgets $row "$side [format %g $delay]"
   }
   foreach {row patterns} $port_rows {
     if { ![dict exists $budgets $row] } {
-      fail "$mode SDC: no budget for the $row"
+      fail "$mode $corner SDC: no budget for the $row"
     }
-    figure constraints $mode $row [join [lsort -unique [dict get $budgets $row]] ", "]
+    figure constraints "$mode $corner" $row [join [lsort -unique [dict get $budgets $row]] ", "]
   }
-  figure constraints $mode "reference pin [lsort -unique $references]"
+  figure constraints "$mode $corner" "reference pin [lsort -unique $references]"
 }
 
 # timing models

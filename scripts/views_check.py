@@ -16,10 +16,12 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 TOP = "kittiwake_trq"
-VIEWS = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}_slow.lib", f"{TOP}_fast.lib",
-         f"{TOP}_func.sdc", f"{TOP}_shift.sdc", "scan_chains.tsv", "database.sha256"]
 MODES = ["func", "shift"]
 CORNERS = {"slow": "SS", "fast": "FF"}
+# an SDC a mode and corner: the port budgets count from the corner's own reference register
+SDCS = [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+VIEWS = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}_slow.lib", f"{TOP}_fast.lib",
+         *SDCS, "scan_chains.tsv", "database.sha256"]
 SESSION_TIMEOUT_S = 1800
 
 SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock",
@@ -167,8 +169,8 @@ def main():
     passed(f"{len(VIEWS)} files in {views}")
 
     reference = reference_figures(arguments.reference.resolve(), views)
-    for mode in MODES:
-        check_sdc(views / f"{TOP}_{mode}.sdc")
+    for name in SDCS:
+        check_sdc(views / name)
 
     # sessions
     flow_home = os.environ.get("FLOW_HOME", "")

@@ -1,6 +1,6 @@
 # VIEWS_DIR=... CHECK_WORK=... CHECK_CORNER=slow|fast CHECK_MODE=func|shift
 #   openroad -no_init -exit scripts/views_timing.tcl
-# Times the written netlist, SPEF and SDC of one mode at one corner, with no database and
+# Times the written netlist, SPEF and the SDC of one mode and corner, with no database and
 # without /opt/signoff/sdc.tcl, and prints the figures for scripts/views_check.py.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
@@ -25,7 +25,7 @@ read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_verilog $views/kittiwake_trq.v
 link_design kittiwake_trq
 read_spef $views/kittiwake_trq.spef
-read_sdc $views/kittiwake_trq_$mode.sdc
+read_sdc $views/kittiwake_trq_${mode}_$corner.sdc
 
 # Every driver that the SPEF leaves out must drive nothing (unread reserved inputs, unused
 # SRAM outputs, dummy clock loads), since a driven net without parasitics is timed with no wire.

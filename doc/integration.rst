@@ -475,20 +475,22 @@ existing database without running the flow. The files are built under
      - the flow's list of each chain's flops in shift order, with the flag of
        each flop whose ``QN`` carries the complement of ``scan_in``, copied
    * - SDC
-     - ``kittiwake_trq_func.sdc``, ``kittiwake_trq_shift.sdc``
-     - ``write_sdc`` in a session with the mode's constraints and the tree
-       built, before the timing model's undriven inputs. Each port budget is
-       a number against the clock pin that the mean-arrival helper chose at
-       the slow corner, so neither file sources anything
+     - ``kittiwake_trq_func_slow.sdc``, ``kittiwake_trq_func_fast.sdc``,
+       ``kittiwake_trq_shift_slow.sdc``, ``kittiwake_trq_shift_fast.sdc``
+     - ``write_sdc`` in a session with the mode's constraints at the corner
+       and the tree built, before the timing model's undriven inputs. Each
+       port budget is a number against the clock pin that the mean-arrival
+       helper chose at that corner, so no file sources anything. The two
+       corners' files differ only in that reference pin
 
 ``make views-check`` reads every view back in fresh sessions. The LEF loads
 beside the kit's LEFs, both Liberty models and the netlist load with the cell
 name and all 360 signal ports, the GDS opens in KLayout with the one top
 cell at the LEF's size, and the netlist with each mode's SDC and the SPEF is
-timed at each corner against the sign-off report of the same database, within
-1 ps. The views must come from the database that sign-off judged (its hash is
+timed at each corner with that mode's and corner's SDC against the sign-off
+report of the same database, within 1 ps. The views must come from the database that sign-off judged (its hash is
 compared). ``make views-check-case`` shows the check failing on a copy whose
-``func`` SDC takes ``req_valid`` 15 ps late.
+two ``func`` SDCs take ``req_valid`` 15 ps late.
 
 .. list-table:: Readback of run r16's views against run r16's sign-off (ps)
    :header-rows: 1

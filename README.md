@@ -81,7 +81,7 @@ threads.
 | `make check-correlation-bad` | must see the correlation check fail on a copy of the final database with two delay cells on the worst global-route path (about 9 minutes) |
 | `make hold-classes` | counts hold repair's delay cells by path class (scan shift, SRAM inputs, ports, functional) on a database after the tree |
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
-| `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode (`kittiwake_trq_func.sdc`, `kittiwake_trq_shift.sdc`) whose port budgets are numbers against a named clock pin, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r16's final database, about 5 minutes). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
+| `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode and corner (`kittiwake_trq_func_slow.sdc`, `kittiwake_trq_func_fast.sdc`, `kittiwake_trq_shift_slow.sdc`, `kittiwake_trq_shift_fast.sdc`) whose port budgets are numbers against the clock pin that the corner's mean-arrival register gives, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r16's final database, about 5 minutes). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
 | `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with each mode's SDC and the SPEF at each corner, timed against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r16's views every slack of both modes is within 0.26 ps of sign-off (func setup +26.696 ps at SS and +307.403 ps at FF against +307.150, hold +18.502 and +5.239 ps), in under 3 minutes at 2 jobs; on run r21's views it fails at the fast corner's setup (2.1 ps, the port budgets' reference register of the slow corner in the written SDC, runs/r21.rst); `make views-check-case` must see it fail on a copy whose func SDC takes `req_valid` 15 ps late (`tests/cases/views_late_request.sed`) |
 | `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout, at the pinned 12 threads (`flow/flow.mk`); a run of record adds `SIGNOFF_RECORD=--record` |
 

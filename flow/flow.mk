@@ -119,7 +119,7 @@ VIEWS_CASE = $(VIEWS_CHECK_WORK)/late_request
 views-check:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_WORK)/views
 
-# the check must fail on a copy of the views whose func SDCs take req_valid 15 ps late
+# the check must fail on a copy of the views whose func SDCs take req_valid 60 ps late
 VIEWS_CASE_SDC = kittiwake_trq_func_slow.sdc kittiwake_trq_func_fast.sdc
 views-check-case:
 	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)/views

@@ -935,7 +935,8 @@ set listed 0
 set header [lsearch -regexp $correlation {^beyond 5%\s+estimate}]
 if { $header >= 0 } {
   foreach line [lrange $correlation [expr { $header + 1 }] end] {
-    if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+([-+0-9.]+%)\s+(\S+)$} $line -> endpoint estimate final error cells] } {
+    if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+([-+0-9.]+%)\s+(none|\d+ added, \d+ removed, \d+ changed)$} \
+             $line -> endpoint estimate final error cells] } {
       break
     }
     figure correlation beyond $endpoint "estimate $estimate" "final $final" $error "changed cells: $cells"

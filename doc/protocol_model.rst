@@ -317,6 +317,12 @@ target took 4 min 16 s with the two rumur and gcc builds.
      - 124 s
      - no error found
 
+``make model`` was run again at commit 7a86588, whose model files are those
+of 1bc218f, on the machine of run r23 with rumur 2025.02.02 from Debian, on
+cores 0 and 1 while a flow ran on 12 threads. Both models again report no
+error found, with the same states and rules fired as the table (message
+model in 103 s, pipeline model in 109 s, the whole target 3 min 47 s).
+
 Not modelled
 ------------
 

@@ -313,9 +313,9 @@ block. Each has a check or run that shows it and a fix at its cause.
        (r13 533.0 ps). Run ``r16``: the ECO added 19 buffers and 35 delay
        cells and swapped four flavours, and 130 of the 500 paths carry one
        of them (errors -3.62% to +0.82%), so this finding is open again
-       there. Run ``r21`` (run of record): 1 of the 500 paths carries ECO
-       cells (five flavour swaps on the fill gate of group-table entry 23,
-       +9.18%)
+       there. Runs ``r21`` and ``r23`` (run of record): 1 of the 500 paths
+       carries ECO cells (five flavour swaps on the fill gate of group-table
+       entry 23, +9.18%)
    * - RV-03
      - Thread count not pinned. Run ``r13`` ran at 14 threads, while
        ``flow/flow.mk`` defaulted to 8, and detailed route and repair depend
@@ -357,4 +357,7 @@ block. Each has a check or run that shows it and a fix at its cause.
        ``r17`` was stopped after five routing passes, with the same counts.
        Run ``r21`` (SIGNOFF PASS, clean checkout of 814d082): setup
        +24.7 ps, hold +9.4 ps, the same figures as run ``r20``, which
-       restarted the same flow from r18's databases
+       restarted the same flow from r18's databases. Runs ``r22`` and
+       ``r23`` (clean checkouts of 9a2dd6b and b3c1fa0, the release 1.0 run
+       of record) gave the same figures again, with the record check
+       passing

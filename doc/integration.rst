@@ -8,7 +8,8 @@ active-low reset, eight scan chains and one supply pair on an M8 and M9 mesh.
 Signals use M1 to M7. What the ports do is given in :doc:`interface`, and the
 internal structure in :doc:`specification`.
 
-The figures below are from run r16, the run of record (runs/r16.rst), unless
+The figures below are from run r23, the run of record and the run of release
+1.0 (runs/r23.rst), unless
 a table or paragraph names another source. ``scripts/integration_figures.tcl``
 prints them from a run's build folder, so that the next run can be measured in
 the same way::
@@ -31,7 +32,7 @@ M1 to M9 over it (``flow/floorplan.tcl``). Before global route
 notch's west edge, where a via would break the spacing of M2 or M4 to the
 notch. The abstract's obstructions already cover that strip.
 
-.. list-table:: Outline of run r16, read from ``6_final.odb``
+.. list-table:: Outline of run r23, read from ``6_final.odb``
    :header-rows: 1
 
    * - item
@@ -39,29 +40,29 @@ notch. The abstract's obstructions already cover that strip.
      - run
    * - die (bounding box)
      - (0, 0) to (172.368, 174.96), 30,158 um2
-     - r16, ``6_final.odb``
+     - r23, ``6_final.odb``
    * - core
      - (0, 0.27) to (172.368, 174.69), one row inside the south and north
        edges
-     - r16
+     - r23
    * - notch
      - (102.6, 112.86) to (172.368, 174.96), 69.768 x 62.1
-     - r16
+     - r23
    * - notch inner corner
      - (102.6, 112.86)
-     - r16
+     - r23
    * - L (die less notch)
      - 25,825 um2
-     - r16
+     - r23
    * - placement keep-out beside the notch's west edge
      - (101.412, 112.86) to (102.492, 174.96)
-     - r16
+     - r23
    * - M3 obstruction beside the notch's west edge
      - (102.537, 112.86) to (102.6, 174.96)
-     - r16
+     - r23
    * - rows under the notch
      - end at y = 111.78, 1.08 um below the notch
-     - r16
+     - r23
 
 The four ``fakeram_256x128`` stand on the south edge and the five
 ``fakeregfile_128x64`` along the south and east edges under the notch. The
@@ -80,7 +81,7 @@ upward, from south to north on a vertical edge and from west to east on a
 horizontal one. On the west edge the response group is placed lowest, then
 clock and reset, then the request group, with 2 um between groups.
 
-.. list-table:: Pins of run r16, read from ``6_final.odb`` (pin centres)
+.. list-table:: Pins of run r23, read from ``6_final.odb`` (pin centres)
    :header-rows: 1
 
    * - interface
@@ -146,9 +147,9 @@ Clock and port timing
 ---------------------
 
 ``clk_core`` is the only clock. It enters on the west edge (see Pins). In
-run r16 the pin drives two ``BUFx8`` cells, the roots of the tree's two
-branches, one with its origin at (14.9, 80.5) next to the pin and one at
-(91.5, 86.7).
+run r23 the pin drives two ``BUFx8`` cells, the roots of the tree's two
+branches, one with its origin at (14.364, 80.46) next to the pin and one at
+(81.702, 87.21).
 
 Every output is driven by a flop and every input is captured by a flop after
 a few gates, so no path runs from an input port to an output port. The
@@ -156,8 +157,8 @@ constraints are ``constraints/kittiwake_trq.sdc``, with the mode chosen by
 ``SDC_MODE`` (``func`` or ``shift``), and the limits are the specification's
 (``signoff/kittiwake_trq.limits.toml``).
 
-.. list-table:: Port budgets (time outside the block, ps), as run r16's
-   written SDC carries them
+.. list-table:: Port budgets (time outside the block, ps), as run r23's
+   written SDCs carry them (the same at both corners)
    :header-rows: 1
 
    * - ports
@@ -193,13 +194,15 @@ registers on average, not from the ``clk_core`` pin. The SDC takes the
 reference from the sign-off command's ``at_mean_arrival`` procedure, which
 averages the arrival at every register clock pin of ``clk_core``, leaving out
 the SRAMs and the clock gates, and then names the register whose arrival is
-nearest that mean at every corner as the reference pin
-(``u_group_table.g_entry[14].ppage[16]`` at SS in run r16). A top whose
+nearest that mean at each corner as the reference pin. In run r23 that is
+``u_group_table.g_entry[26].list_tail[4]`` at SS and
+``u_group_table.g_entry[28].page[15]`` at FF, in both modes, and each
+corner's written SDC names its own. A top whose
 registers at these ports see the edge at the block's mean arrival therefore
 has the full budget. Where they see it earlier or later, the difference must
 be counted against the budget.
 
-.. list-table:: Clock arrival at the block's registers, run r16 (ps)
+.. list-table:: Clock arrival at the block's registers, run r23 (ps)
    :header-rows: 1
 
    * - corner
@@ -208,42 +211,46 @@ be counted against the budget.
      - port registers, farthest from the mean (sign-off)
      - SRAM clock pins
    * - SS
-     - 393.0
-     - 296.1 to 503.9
-     - 42.9 (``u_miss_queue.head[48]``), limit 58.8
-     - 255.4 to 412.1
+     - 390.5
+     - 300.3 to 520.9
+     - 33.7 (``u_miss_queue.g_ring[0].stored[61]``), limit 58.8
+     - 244.6 to 414.8
    * - TT
-     - 289.9
-     - 219.8 to 373.1
-     - 30.3
-     - 189.9 to 307.7
+     - 286.7
+     - 222.4 to 382.5
+     - 23.1 (``u_pending_buffer.free_valid``)
+     - 180.4 to 304.9
    * - FF
-     - 230.9
-     - 175.8 to 298.0
-     - 23.6
-     - 152.4 to 247.9
+     - 227.7
+     - 176.5 to 303.5
+     - 20.4 (``u_pending_buffer.free_valid``)
+     - 143.6 to 242.0
 
-The means and port skews are sign-off's figures on run r16
+The means and port skews are sign-off's figures on run r23
 (``clock_arrival_clk_core_func_*`` and the ``clocks`` check, 416 port
 registers). The earliest and latest arrivals and the SRAM clock pins, all with
-the 5% derates, were measured on run r16's ``6_final.odb`` in one OpenROAD
+the 5% derates, were measured on run r23's ``6_final.odb`` in one OpenROAD
 session with all three corners, each with sign-off's SPEF of that corner
-(``SS.spef``, ``TT.spef``, ``FF.spef``), and the ``func`` SDC of the views.
-The earliest register is ``u_miss_queue.g_ring[2].stored[63]`` and the latest
-``u_group_table.g_entry[13].way[1]`` at every corner. The session reads the
-same means as sign-off, and the same worst slacks at SS (setup +26.70 ps, hold
-+18.50 ps) and for hold at TT and FF (+11.17 and +5.24 ps). Its setup slacks at
-TT and FF (+215.90 and +307.40 ps) differ from sign-off's (+216.20 and
-+307.15 ps), because the written SDC times the port budgets against the slow
-corner's reference pin (see Hand-off views), and at both corners sign-off's
-worst setup path starts at ``req_valid``.
+(``SS.spef``, ``TT.spef``, ``FF.spef``), and the slow corner's ``func`` SDC of
+the views. The earliest register is ``u_miss_queue.g_ring[9].stored[74]`` at
+SS and TT and ``u_miss_queue.held[94]`` at FF, and the latest
+``u_group_table.g_entry[7].way[1]`` at every corner. The earliest SRAM clock
+pin is ``u_lookup.u_tlb_ram.g_way[3].u_ram/clk`` and the latest
+``u_pending_buffer.g_payload[1].g_half[0].u_payload_ram/rclk``. The session
+reads the same means as sign-off, and the same worst slacks at SS (setup
++24.70 ps, hold +27.32 ps) and for hold at TT and FF (+17.88 and +9.41 ps).
+Its setup slacks at TT and FF (+223.08 and +312.09 ps) differ from sign-off's
+(+222.21 and +309.99 ps), because the slow corner's SDC times the port budgets
+against the slow corner's reference pin, and at both corners the worst setup
+path starts at ``req_valid``. With each corner's own SDC the views read
+sign-off's figures (see Hand-off views).
 
 The timing model of each corner (see Hand-off views) counts its arcs from the
 ``clk_core`` pin, so they include the insertion delay. Its inputs are modelled
 undriven. Each figure below is the larger of the rise and fall values over the
 pins of its row.
 
-.. list-table:: Timing model of run r16 (``make views-only``, ps, outputs at
+.. list-table:: Timing model of run r23 (``make views-only``, ps, outputs at
    10 fF)
    :header-rows: 1
 
@@ -251,42 +258,42 @@ pins of its row.
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``clk_core`` pin capacitance
-     - 17.8 fF
-     - 18.1 fF
+     - 21.3 fF
+     - 21.6 fF
    * - clock tree path, shortest to longest
-     - 268.8 to 505.4
-     - 160.4 to 295.1
+     - 257.5 to 522.8
+     - 151.1 to 299.1
    * - request inputs, worst setup and hold
-     - 91.7 (``req_valid``), 276.9
-     - 33.6 (``req_valid``), 162.9
+     - 85.2 (``req_valid``), 280.5
+     - 35.0 (``req_valid``), 169.7
    * - ``rsp_ready``, setup and hold
-     - -4.4, 211.9
-     - -37.7, 143.6
+     - -25.1, 228.8
+     - -46.0, 147.3
    * - ``rst_n``, setup and hold
-     - -47.2, 239.7
-     - -53.4, 154.3
+     - -23.7, 221.2
+     - -40.8, 144.3
    * - ``walk_credit``, setup and hold
-     - 47.9, 125.6
-     - -17.1, 103.1
+     - 41.6, 136.7
+     - -16.3, 104.4
    * - fill inputs, worst setup and hold
-     - -65.5, 268.6
-     - -58.6, 170.9
+     - -48.3, 269.9
+     - -48.6, 168.9
    * - ``scan_in``, worst setup and hold
-     - -63.2, 262.5
-     - -66.5, 167.4
+     - -94.0, 268.4
+     - -86.7, 161.8
    * - clock to output, request and response ports
-     - 562.1 (``req_ready``)
-     - 318.8 (``rsp_valid``)
+     - 569.6 (``req_ready``)
+     - 317.2 (``req_ready``)
    * - clock to output, walker and fill ports
-     - 684.1 (``walk_valid``)
-     - 368.4 (``walk_valid``)
+     - 701.7 (``walk_valid``)
+     - 370.7 (``walk_valid``)
    * - clock to output, ``scan_out``
-     - 598.3
-     - 368.7
+     - 672.7 (``scan_out[4]``)
+     - 393.5 (``scan_out[4]``)
 
-Note that ``scan_out[6]`` presents 36.6 fF in both of run r16's models, twice
-the largest functional pin (``clk_core``). No ``scan_in`` pin presents more
-than 10.5 fF.
+Note that ``scan_in[7]`` presents 35.0 fF and ``scan_out[7]`` 30.0 fF in run
+r23's slow model (35.1 and 30.0 fF in the fast one), the largest other pin
+being ``clk_core`` (21.3 and 21.6 fF).
 
 Reset
 -----
@@ -312,7 +319,7 @@ edge by the scan pins. ``scan_en`` must be 0 in function and 1 for the whole
 of load and unload. It is also the test enable of every clock gate, so all
 gates are open in shift. Shift is timed at 100 MHz.
 
-.. list-table:: Scan chains of run r16 (``scan_chains.tsv``)
+.. list-table:: Scan chains of run r23 (``scan_chains.tsv``)
    :header-rows: 1
 
    * - chains
@@ -329,7 +336,7 @@ gates are open in shift. Shift is timed at 100 MHz.
 and again when the chains are put in clock-leaf order after the tree) gives
 each flop's chain, position from ``scan_in`` and whether the bit it holds is
 the complement of the bit at ``scan_in``. Pattern generation needs that
-file. On run r16 ``make check-scan`` shifted every chain on the final netlist
+file. On run r23 ``make check-scan`` shifted every chain on the final netlist
 as listed.
 
 Power
@@ -341,7 +348,7 @@ straps over the whole L, and M5 straps over each SRAM only, which reach its M4
 supply pins. Via stacks join the rails to M9 directly, two cuts wide, so
 that M3 to M7 stay free for signals.
 
-.. list-table:: Supply grid of run r16, read from ``6_final.odb`` (um)
+.. list-table:: Supply grid of run r23, read from ``6_final.odb`` (um)
    :header-rows: 1
 
    * - layer
@@ -368,7 +375,7 @@ that M3 to M7 stay free for signals.
 The top connects to the M9 straps, which are the block's supply pins. The
 abstract LEF also lists the M1, M2 and M8 shapes of each net as pin shapes.
 
-.. list-table:: M9 supply straps of run r16, read from ``6_final.odb``
+.. list-table:: M9 supply straps of run r23, read from ``6_final.odb``
    :header-rows: 1
 
    * - net
@@ -392,10 +399,10 @@ y. Each site is a 20 um pad, and it feeds its net at the points every 2 um
 along each M9 strap of that net under the pad. The points are generated by
 ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. Sites that
 fall in the notch have no strap under them and are left out. The committed
-file matches what the script writes from run r16's ``6_final.odb``, and
+file matches what the script writes from run r23's ``6_final.odb``, and
 sign-off fed each net at its 297 points.
 
-.. list-table:: Bump sites assumed by the drop analysis, on run r16's M9 straps
+.. list-table:: Bump sites assumed by the drop analysis, on run r23's M9 straps
    :header-rows: 1
 
    * - net
@@ -416,19 +423,21 @@ Each SRAM counts its Liberty power under the testbench workload plus 3 mW
 ``macro_mw`` in ``signoff/kittiwake_trq.limits.toml`` and the specification's
 Power grid section state. The drop limit is 2% per rail.
 
-.. list-table:: Power and drop, run r16 sign-off (TT, workload run)
+.. list-table:: Power and drop, run r23 sign-off (TT, workload run)
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 41.9 mW (estimate)
+     - 41.8 mW (estimate)
    * - SRAM power, including 19.5 mW of stated figures
      - 29.2 mW (estimate)
    * - drop, ``VDD``
-     - 0.88%, 6.17 mV (estimate)
+     - 0.96%, 6.74 mV (estimate), worst at
+       ``clkbuf_0_u_group_table.g_entry[16].tail_clock``
    * - drop, ``VSS``
-     - 0.83%, 5.82 mV (estimate)
+     - 0.85%, 5.96 mV (estimate), worst at
+       ``clkbuf_0_u_group_table.g_entry[21].alloc_clock``
 
 The drop is measured from ideal supplies at the feed points. The top's own
 drop from the bumps to those points adds to it, so the chip's drop budget
@@ -490,9 +499,9 @@ cell at the LEF's size, and the netlist with each mode's SDC and the SPEF is
 timed at each corner with that mode's and corner's SDC against the sign-off
 report of the same database, within 1 ps. The views must come from the database that sign-off judged (its hash is
 compared). ``make views-check-case`` shows the check failing on a copy whose
-two ``func`` SDCs take ``req_valid`` 15 ps late.
+two ``func`` SDCs take ``req_valid`` 60 ps late.
 
-.. list-table:: Readback of run r16's views against run r16's sign-off (ps)
+.. list-table:: Readback of run r23's views against run r23's sign-off (ps)
    :header-rows: 1
 
    * - mode
@@ -503,32 +512,37 @@ two ``func`` SDCs take ``req_valid`` 15 ps late.
      - hold, readback
    * - ``func``
      - SS
-     - +26.696
-     - +26.696
-     - +18.502
-     - +18.502
+     - +24.701
+     - +24.701
+     - +27.323
+     - +27.323
    * - ``func``
      - FF
-     - +307.150
-     - +307.403
-     - +5.239
-     - +5.239
+     - +309.992
+     - +309.992
+     - +9.405
+     - +9.405
    * - ``shift``
      - SS
-     - +5411.037
-     - +5411.037
-     - +18.502
-     - +18.502
+     - +5421.521
+     - +5421.521
+     - +27.323
+     - +27.323
    * - ``shift``
      - FF
-     - +5661.152
-     - +5661.404
-     - +5.239
-     - +5.239
+     - +5663.992
+     - +5663.992
+     - +9.405
+     - +9.405
 
-At the fast corner the written SDC keeps the slow corner's reference pin, where
-sign-off picks its own, which moves the fast corner's setup slacks by 0.25 ps
-on run r16. The kit's SEQ files are read without the clock gates' falling-arc
+Every row agrees to 0.001 ps. Through run r21 the views had one SDC a mode,
+written at the slow corner, and the fast corner read it with the slow
+corner's reference pin: its setup slacks came out 0.25 ps (run r16) and
+2.1 ps (run r21) better than sign-off's, since at FF the worst setup path
+starts at ``req_valid``. On run r23 ``make views-check-case`` takes
+``req_valid`` 60 ps late in both ``func`` SDCs and the check fails, with
+``func`` setup -17.2 ps off sign-off at SS and -60.0 ps at FF. The kit's
+SEQ files are read without the clock gates' falling-arc
 condition, as sign-off reads them: with that condition no rising edge passes a
 gate held open by ``scan_en``, and no path to a gated register is timed in
 ``shift``.
@@ -554,7 +568,7 @@ what the next blocks on this flow start from.
      - ``flow/setup/make_setup.tcl`` from the slow Liberty of LVT, SLVT and
        RVT in the installed kit
      - generated from the kit for each run through r13; the committed copy
-       from r14 on
+       from r14 on, unchanged through r23
    * - clock-cell list: ``BUFx4``, ``BUFx4f``, ``BUFx5``, ``BUFx6f``,
        ``BUFx8`` and ``CKINVDCx5p33``, ``CKINVDCx6p67``, ``CKINVDCx8``,
        ``INVx4`` to ``INVx8``, all LVT
@@ -573,42 +587,51 @@ what the next blocks on this flow start from.
      - fitted on r14 (21,950 nets; capacitance +3.6% mean and 18.9% rms
        error, resistance +0.0% and 1.1%) and used unscaled by r16. Scaled on
        r16 (47,655 nets and 68,194 sinks; resistance x1.3337, capacitance
-       x0.9152), first used by r18. Runs r8 to r14 used the fit on r7
+       x0.9152), used by r18 to r23. Runs r8 to r14 used the fit on r7.
+       Error on r23 (``grt_spef.tcl`` on its ``5_1_grt.odb`` with this
+       table, and ``fit_grt_rc.py`` against sign-off's ``SS.spef``, output
+       to a scratch file): over 47,773 nets and 75,258 sinks the extraction
+       gives 1.0505 times the estimate's driver-to-sink resistance (the
+       estimate 4.8% low) and 0.9984 times its net capacitance (0.2% high)
    * - setup and hold margin of each stage
      - ``flow/setup/margins.tsv``
      - by hand, from the slack that a routed run's 200 worst endpoints lose
        by sign-off
-     - r9 and r13, used in r14 and r16: the floorplan 470 ps and global
+     - r9 and r13, used in r14 to r23: the floorplan 470 ps and global
        route 80 ps, each the largest loss on record (426.6 ps in r9,
        73.6 ps in r13) plus 10%, rounded up to 10 ps, the tree 60 ps (r9
        lost 51.3 ps) and placement 150 ps (r9 lost 38.1 ps)
 
 The floorplan and global-route margins were raised after run r13's correlation
-check found them 25.7 ps and 3.6 ps short of that run's losses. On run r16
-every stage's margin covers its loss (410.2 ps from the floorplan, 4.3 ps
-from placement, 30.0 ps from the tree and 59.2 ps from global route).
+check found them 25.7 ps and 3.6 ps short of that run's losses. On run r23
+every stage's margin covers its loss (391.9 ps from the floorplan, -10.8 ps
+from placement, 20.1 ps from the tree and 51.9 ps from global route,
+``make check-correlation``).
 
 Known limits
 ------------
 
 ``signoff/pending`` lists the targets of the specification that are not yet
 met, each with its figure and the run that measured it. Sign-off passes on run
-r16, and one item of the project's own checks is open.
+r23 (SIGNOFF PASS, 29 checks), and one item of the project's own checks is
+open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure, run r16
+     - figure, run r23
    * - route correlation (``make check-correlation``, OpenRCX extraction of
        the final database)
-     - 5 of the 500 worst global-route paths beyond 5% between global-route
-       and extracted path delay (mean -1.60%), all with the estimate below
-       the extraction, the worst -6.04% at
-       ``u_group_table.g_entry[29].page[17]``. None of the five has a cell
-       changed after global route. 130 of the 500 paths carry a cell that a
-       later stage added or changed. The layer RC scaled on r16 (see
-       Inherited set-up) is first used by run r18
+     - 8 of the 500 worst global-route paths beyond 5% between global-route
+       and extracted path delay (mean -1.87%, mean of magnitudes 1.90%).
+       Seven end in group-table entry 2 with the estimate below the
+       extraction (-5.79% to -6.68%, worst
+       ``u_group_table.g_entry[2].page[19]``) and no cell changed after
+       global route. The eighth, ``u_group_table.g_entry[23].u_fill_gate``
+       (+9.18%), is the one path of the 500 whose cells the ECO changed
+       (five flavour swaps). The item stays open after three attempts; its
+       best figure is run r16's, 5 of 500
 
 The SRAM views of the kit (``fakeram_256x128``, ``fakeregfile_128x64``) are
 typical only, so every figure that rests on them is an estimate:
@@ -624,7 +647,7 @@ The views carry further limits that an integrator must allow for:
 * The abstract LEF's ``SIZE`` is the bounding box. Its obstructions cover the
   L only, so the top must let the walker overlap the macro in the notch.
 * The GDS holds no SRAM layout, and sign-off's DRC and LVS took the SRAMs as
-  black boxes by their LEF pins. In run r16 the DRC deck ran on 65 of the
+  black boxes by their LEF pins. In run r23 the DRC deck ran on 65 of the
   die's 324 windows, and LVS traced metal and vias to cell pins without device
   extraction, since the kit has no LVS deck.
 * The kit has one RC rule set, so the SS, TT and FF parasitics are one

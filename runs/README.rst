@@ -316,6 +316,33 @@ and fill.
        fails on 8 of 500 paths, as on r20
      - 48,116
      - 7,521 of cells (sign-off), die 30,158
+   * - r22
+     - 9a2dd6b (flow of e822a9d, views an SDC a corner), clean checkout,
+       12 threads
+     - ``make signoff``, then the views, their readback and the integration
+       figures (runs/r22.rst)
+     - +24.7 (ECO route; sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - none
+     - 0 router violations; SIGNOFF PASS (29 passed, record check included);
+       views read back within 0.001 ps; route correlation fails on 8 of 500
+       paths, as on r21
+     - 48,116
+     - 7,521 of cells (sign-off), die 30,158
+   * - r23
+     - b3c1fa0 (release 1.0), clean checkout, 12 threads
+     - ``make signoff``, then the views, their readback and the integration
+       figures; the run of record (runs/r23.rst)
+     - +24.7 (ECO route; sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - none
+     - 0 router violations; SIGNOFF PASS (29 passed, record check included);
+       views read back within 0.001 ps; route correlation fails on 8 of 500
+       paths, as on r21
+     - 48,116
+     - 7,521 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`.

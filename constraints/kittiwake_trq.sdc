@@ -99,3 +99,10 @@ if { $sdc_mode eq "shift" } {
   }
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
+
+# Implementation only: nets of more loads are split by design repair. The detailed route
+# reaches the far loads of a wide net along longer paths than the global route's tree, so
+# those nets were the estimate's largest resistance error (flow/setup/layer_rc.tcl).
+if { $sdc_mode eq "flow" } {
+  set_max_fanout 16 [current_design]
+}

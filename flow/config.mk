@@ -59,6 +59,14 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # scan chains stitched by placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 
+# Design repair after placement, after the tree and after global route splits nets longer
+# than this, as well as nets over the flow SDC's fanout limit of 16. On run r23 the routed
+# driver-to-sink resistance over the estimate's rose from 0.94 on nets of up to 4 loads to
+# 1.12 at 17 to 64 and 1.25 above 64, while by span it stayed within 0.96 to 1.08, so the
+# fanout limit does the work and this length is only a cap (124 nets of r23 beyond it).
+export FLOW_MAX_WIRE_UM = 100
+export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/pre_resize.tcl
+
 # placement effort; place-ci leaves timing-driven placement out (see flow.mk)
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
@@ -129,6 +137,12 @@ export ECO_SLEW_CELL = BUFx6f_ASAP7_75t_L
 # corner from 202 to 10; moving every level as well gave 9, but spread the arrivals from
 # 114 to 208 ps and left hold at -61.5 ps before repair (-7.4 ps with the leaves alone).
 export CLOCK_RELOCATE_MIN_UM = 10
+# Before that, a leaf whose sinks lie more than 20 um from their centroid is split by place
+# (flow/clock_relocate.tcl). Sign-off holds clock pins to 60 ps at TT; in run r18 pins within
+# 5 um of a BUFx8 leaf read 34 ps there and pins 40 to 58 um away 67 to 75 ps. On run r24's
+# tree with placement parasitics, 76 twins took the worst clock pin from 90.5 to 61.6 ps at
+# SS and the pins over 55 ps from 17 to 1.
+export CLOCK_SPLIT_REACH_UM = 20
 export CLOCK_RELOCATE_LEAVES_ONLY = 1
 
 # Design repair works to 15% under the slew limit (0.32 ns): sign-off of run r9 read 0.33 to

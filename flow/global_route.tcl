@@ -25,7 +25,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 # and high-fanout nets by up to 230 ps (run r8 at placement), so the tree's margin alone does
 # not hold. Setup first with the delay cells barred, then hold with them freed.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
+repair_design -max_wire_length $::env(FLOW_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -17,7 +17,10 @@ foreach inst [$block getInsts] {
 odb::dbBlockage_create $block [expr { $edge - [ord::microns_to_dbu 1.08] }] $notch_y $edge \
   [[$block getDieArea] yMax]
 
-# leaf clock buffers to the middle of their sinks (flow/clock_relocate.tcl), then legalize
+# wide leaves split, then leaf clock buffers to the middle of their sinks
+# (flow/clock_relocate.tcl), then legalize
+source $flow_dir/eco_fixes.tcl
+clock_split_leaves
 clock_relocate
 detailed_placement
 
@@ -29,6 +32,10 @@ source $flow_dir/scan_reorder.tcl
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
+
+# wide and long data nets, as at placement and global route
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -max_wire_length $::env(FLOW_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # Setup with the delay cells barred. Each pass of this repair takes about 20 s at this size, so
 # it takes on the worst fifth of the endpoints, for at most 150 passes: run r2's unbounded repair

@@ -65,7 +65,15 @@ export CLOCK_INVERTERS
 
 # No non-default rule on the root nets: in run r6 global route spent 30 passes on six of them,
 # which crossed the neck between the notch and the TLB SRAMs, and then took the rule off itself.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list "$(CTS_BUF_LIST)"
+# Sink clusters of at most 20 um across and 16 sinks: sign-off holds clock pins to 60 ps of slew
+# at TT, and in run r18 a BUFx8 leaf read about 34 ps at pins within 5 um and 67 to 75 ps at
+# pins 40 to 58 um away, so a cluster whose far pin lies within about 20 um of its buffer stays
+# near 50 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none \
+  -buf_list "$(CTS_BUF_LIST)"
 
 # layer RC: the fitted table once a routed run has set it, else the first set from the rules
 FITTED_LAYER_RC = $(SETUP_MK_DIR)/setup/layer_rc.tcl

@@ -302,6 +302,18 @@ moves there, out of the notch (``flow/clock_relocate.tcl``); the levels above
 stay where the builder put them, since moving them too spread the arrivals
 (run ``r10``: 323 of 1,606 tree cells moved).
 
+The sinks of one gated clock can also lie in groups far apart. A group-table
+entry's allocation clock reaches its page and asid flops, which lie together
+west of the notch, and its list-head flops, which lie in bit slices beside
+the pending buffer, so one leaf of entry 12 in run r24 drove flops at x = 51
+and x = 160 um. Before the move, a leaf whose sinks lie more than 20 um from
+their centroid is split in two by place, and the far group gets a twin of the
+leaf buffer on the same parent net, until every group lies within 20 um
+(``CLOCK_SPLIT_REACH_UM``). Sign-off allows 60 ps of clock slew at TT, and a
+BUFx8 leaf read about 34 ps there at pins within 5 um and 67 to 75 ps at pins
+40 to 58 um away (run ``r18``). The tree builder itself clusters the sinks of
+its large trees within 20 um and 16 sinks.
+
 Timing closure on the routed block
 ----------------------------------
 
@@ -344,20 +356,52 @@ fitted layer RC (``flow/setup/layer_rc.tcl``), and the final database is timed
 with OpenRCX extraction or a given SPEF (``make check-correlation``,
 ``scripts/correlation.tcl``).
 
-The layer RC is set in two steps. ``flow/setup/fit_layer_rc.tcl`` fits each
-layer's resistance and capacitance per micron to OpenRCX on a routed run's
-detailed-route lengths, where on run r14 the net resistance came out within
-1.1% rms. That alone leaves the global-route estimate slow by a few percent on
-the paths with long, high-fanout nets, because the detailed route reaches a
-sink along a longer path than the global route's Steiner tree. On run r16 the
-extracted driver-to-sink resistance was 1.33 times the estimate's, summed over
-68,194 sinks, while the total wire resistance of the same nets agreed within
-2%, and the estimate's net capacitance was 1.09 times the extracted one
-because the global route puts pins at gcell centres. ``flow/setup/fit_grt_rc.py``
-therefore scales every layer's resistance and capacitance by those two ratios,
-measured between ``estimate_parasitics -global_routing`` on ``5_1_grt.odb``
-(``flow/setup/grt_spef.tcl``) and OpenRCX on the final database of the same
-run. Via resistance and the clock tree's wire RC are kept.
+The layer RC is set in two steps, on a routed run whose nets have at most 16
+loads and 100 um of wire. ``flow/setup/fit_layer_rc.tcl`` first fits each
+layer's resistance and capacitance per micron to OpenRCX on the detailed
+route's lengths, where the resistance comes out within 1.1% rms.
+``flow/setup/fit_grt_rc.py --per-layer`` then compares
+``estimate_parasitics -global_routing`` on the same run's ``5_1_grt.odb``
+(``flow/setup/grt_spef.tcl``) with OpenRCX on its routed database, sink by
+sink, and scales each layer's resistance by the extracted-to-estimated
+driver-to-sink ratio of the nets whose guides lie mostly on that layer. The
+detailed route reaches a sink along a longer path than the global route's
+tree, with more vias, so that ratio is about 1.3 and not one.
+
+The ratio depends on the net's fanout. On run r23, before the limits, it was
+1.19 on single-load nets and 1.57 above 64 loads, while per micron every
+layer agreed with extraction within 0.4%. One factor for every layer
+therefore described that block's mix of fanouts. The flow SDC now limits the
+fanout to 16 for the flow alone, and design repair splits nets longer than
+100 um at placement, after the tree and at global route
+(``FLOW_MAX_WIRE_UM``). On run r24, within those limits, the ratio lies
+within 10.2% across fanout and span classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - resistance over per micron (run r24)
+     - reason
+   * - M2, M3, M4, M6
+     - x1.303, in common
+     - their ratios (1.258 to 1.337) lie within 5% of the common one
+   * - M5
+     - x1.172, its own
+     - 10% below the common ratio, on 3,768 sinks
+   * - M7
+     - none
+     - 267 sinks, too few to fit (ratio 1.128)
+   * - M1, M8, M9
+     - none, run r14's per-micron values
+     - no net is routed mainly on them
+   * - capacitance, every layer
+     - none
+     - per micron it agrees with extraction on nets of 25 um and longer; nets
+       under 10 um read 0.68 of the estimate because the global route puts
+       their pins at gcell centres, which no layer factor follows
+
+Via resistance and the clock tree's wire RC are kept.
 
 .. list-table::
    :header-rows: 1

@@ -343,6 +343,27 @@ and fill.
        paths, as on r21
      - 48,116
      - 7,521 of cells (sign-off), die 30,158
+   * - trial-fence
+     - f5a5bba (r23's ``3_2_place_iop.odb``, a fence for the group table), 4 threads
+     - global placement (runs/trial-fence.rst)
+     - -110.6 (placement parasitics; r23 +7.6)
+     - not read
+     - not run
+     - 413.5 (routability pass; r23 91.8)
+     - not run
+     - not read
+     - not read
+   * - r24
+     - ef451d4 with the flow of 1d4949c but the leaf split, 6 threads, 12 for
+       detailed route
+     - detailed route; the layer RC fit of c392b41 (runs/r24.rst)
+     - +67.7 (global route after repair)
+     - 0
+     - +10.0 (global route)
+     - none
+     - 0 router violations after 5 passes
+     - 49,612
+     - not read
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`.

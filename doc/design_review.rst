@@ -361,3 +361,73 @@ block. Each has a check or run that shows it and a fix at its cause.
        ``r23`` (clean checkouts of 9a2dd6b and b3c1fa0, the release 1.0 run
        of record) gave the same figures again, with the record check
        passing
+
+A read of release 1.0 (commit f5a5bba) and a clean ``make signoff`` of it
+found three more faults, all in how the flow closes timing. Each has its
+measurement and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-07
+     - The layer RC carries a topology correction. ``flow/setup/layer_rc.tcl``
+       was the per-micron fit with every layer's resistance x1.33 and
+       capacitance x0.92, run r16's block-wide ratios. On run r23 the
+       extracted-to-estimated driver-to-sink resistance was 1.19 on
+       single-load nets and 1.57 above 64 loads on per-micron values, while
+       per micron every layer agreed with extraction within 0.4%, so the
+       table described the block's fanout mix and not its layers.
+     - medium
+     - The flow SDC limits fanout to 16 and design repair splits nets over
+       100 um at placement, after the tree and at global route. The table is
+       fitted per layer on run r24, whose nets keep those limits: a common
+       x1.303 on M2, M3, M4 and M6, x1.172 on M5, none on M7 (267 sinks),
+       M1, M8, M9 and on capacitance (doc/specification.rst, Timing
+       correlation).
+     - ``flow/setup/fit_grt_rc.py --classes`` on r23 and r24 (spread over
+       fanout and span classes 31% on r23, 10.2% within the limits on r24);
+       run ``r25``: route correlation passes, 0 of 500 paths beyond 5% (mean
+       +2.31%, worst +4.12%), against 8 of 500 on ``r23``
+   * - RV-08
+     - Group-table entries are scattered. In run r23 the ECO split entry 2's
+       allocation-clock leaf twice, with twins 100 um apart, and seven of the
+       eight correlation misses ended in entry 2.
+     - medium
+     - The entries are not held together. Page and asid of one entry already
+       lie together, and the list, translation and fill-time fields lie in
+       bit slices beside the 32-to-1 readers they feed; a fence that held
+       the entries together cost 38% more placed wire and 118 ps of setup.
+       The nets that span an entry, its load enable and gated clocks, are
+       split where they are built instead: by the fanout limit of RV-07,
+       and after the tree by a leaf split that keeps each leaf's sinks
+       within 20 um of their centroid.
+     - runs/trial-fence.rst (r23: entries 202 to 228 um of half-perimeter,
+       fence -110.6 ps at placement); r24 (the split on its tree, worst
+       clock pin 90.5 to 61.6 ps at SS with placement parasitics);
+       run ``r25``: the tree split 94 leaves' sinks, the ECO placed no clock
+       twin (27 on ``r23``), sign-off's clock slew is 30.1 ps at TT (46.5 on
+       ``r23``), and no correlation path of entry 2 is beyond 5%
+   * - RV-09
+     - The ECO does the earlier stages' work. On r23, 70 ps were lost from
+       global route to the routed block, and the ECO added 35 cells (27
+       clock twins, 7 data-slew buffers, one port-skew buffer) and 48 delay
+       cells, so the block was routed twice, and it swapped five flavours on
+       one of the 500 worst paths.
+     - medium
+     - RV-07 and RV-08 bring the estimate and the tree to what the route
+       gives, so that the ECO's own edits find less to do. Not closed: the
+       ECO's port-skew step still adds cells, since its own limit (45 ps)
+       lies under sign-off's 58.8 ps, and any added cell routes the block
+       again.
+     - run ``r25``: 15.9 ps lost from global route (+80.0) to the routed
+       block (+64.1); the ECO added 7 cells (5 port-skew buffers for
+       registers 45.5 to 47.4 ps early, 2 data-slew buffers), 37 delay cells
+       and 3 flavour swaps for hold, none to SLVT (``r23``: 35 cells, 48
+       delay cells, 12 swaps), and changed one cell on one of the 500
+       correlation paths; sign-off setup +68.6 ps at SS (``r23`` +24.7)

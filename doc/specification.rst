@@ -401,7 +401,11 @@ within 10.2% across fanout and span classes.
        under 10 um read 0.68 of the estimate because the global route puts
        their pins at gcell centres, which no layer factor follows
 
-Via resistance and the clock tree's wire RC are kept.
+Via resistance and the clock tree's wire RC are kept. On run r25, the first
+to repair with this table, every one of the 500 paths lies within 5% (mean
++2.31%, worst +4.12%). The estimate stays 2.3% slow on average, from the
+short nets' capacitance, where run r23's table read 1.87% fast with seven
+paths beyond -5% on group-table entry 2.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +462,11 @@ Each stage repairs setup to its margin (``flow/setup/margins.tsv``), which
 must cover the slack that the stage's 200 worst endpoints lose by sign-off.
 A margin is the largest such loss on record plus 10%, rounded up to 10 ps.
 The losses come from ``make check-correlation`` on routed runs.
+The margins were derived again from the losses of runs r23 and r25, and each
+stays as it was, since the largest loss on record is still that of r9 or r13.
+With the layer RC of run r24 the global-route stage lost 17.4 ps on run r25,
+against 51.9 ps on r23, so its 80 ps margin now leaves the routed block about
+60 ps of slack (+64.1 ps on r25).
 
 .. list-table::
    :header-rows: 1
@@ -468,19 +477,19 @@ The losses come from ``make check-correlation`` on routed runs.
      - setup margin (ps)
    * - floorplan
      - mapped netlist, no wires, ideal clocks
-     - 426.6 (r9), 365.7 (r13)
+     - 426.6 (r9), 365.7 (r13), 391.9 (r23), 355.9 (r25)
      - 470
    * - place
      - Steiner wires, ideal clocks
-     - 38.1 (r9), -21.8 (r13)
+     - 38.1 (r9), -21.8 (r13), -10.8 (r23), -86.2 (r25)
      - 150
    * - cts
      - placement parasitics, the tree built
-     - 51.3 (r9), 41.4 (r13)
+     - 51.3 (r9), 41.4 (r13), 20.1 (r23), 6.0 (r25)
      - 60
    * - grt
      - global-route parasitics
-     - 66.5 (r9), 73.6 (r13)
+     - 66.5 (r9), 73.6 (r13), 51.9 (r23), 17.4 (r25)
      - 80
 
 The floorplan stage times the netlist as synthesis maps it. No net is

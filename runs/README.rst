@@ -364,6 +364,18 @@ and fill.
      - 0 router violations after 5 passes
      - 49,612
      - not read
+   * - r25
+     - c392b41 (release 1.1), clean checkout, 12 threads
+     - ``make signoff SIGNOFF_RECORD=--record``, then the views, their
+       readback and the integration figures; the run of record (runs/r25.rst)
+     - +68.6 (ECO route; sign-off, SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - none
+     - 0 router violations; SIGNOFF PASS (28 passed); route correlation
+       passes, 0 of 500 paths beyond 5%
+     - 49,875
+     - 7,632 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`.

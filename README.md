@@ -7,55 +7,60 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r23, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r23/layout.png)
+![layout of run r25, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r25/layout.png)
 
-The block passes sign-off: run r23, the run of record and the run of
-release 1.0, is `make signoff` on a clean checkout of commit b3c1fa0 at the
-pinned 12 threads, and the sign-off command gives SIGNOFF PASS (29 checks
-passed, the die-area goal and the record check included), with setup
-+24.7 ps at SS and hold +9.4 ps at FF. Of the project's own checks on the
-same database, scan shift, four-state, cells, floorplan and the stage
-margins pass. Route correlation does not, so the block is not signed off on
-both correlation figures, and `make signoff` exits non-zero on that check.
-The miss stays in `signoff/pending` after three attempts (same-path
-comparison, layer RC refitted on routed wires, layer RC scaled to the
-global-route estimate), with its best figure (run r16: 5 of the 500 worst
-global-route paths beyond 5%, worst -6.04%) and its cause. On r23 it is 8
-of 500 (worst +9.18%, mean -1.87%). [runs/r23.rst](runs/r23.rst) has the
-run; r23 repeats every sign-off figure of runs r21 and r22. The RTL is
-frozen at commit 164cb5c.
+The block is signed off: run r25, the run of record and the run of release
+1.1, is `make signoff SIGNOFF_RECORD=--record` on a clean checkout of commit
+c392b41 at the pinned 12 threads. The sign-off command gives SIGNOFF PASS
+(28 checks passed, the die-area goal included), with setup +68.6 ps at SS
+and hold +7.9 ps at FF, and every own check passes on the same database:
+scan shift, four-state, cells, floorplan, route correlation (0 of the 500
+worst global-route paths beyond 5%, worst +4.12%) and the stage margins.
+[runs/r25.rst](runs/r25.rst) has the run. The RTL is frozen at commit
+164cb5c.
 
-The hand-off views were written from r23's database, and `make views-check`
-reads every one back, with all eight slacks equal to sign-off's within
-0.001 ps. `doc/integration.rst`, the integration notes, gives run r23's
-figures.
+The hand-off views were written from r25's database, and `make
+views-check` reads every one back against sign-off's slacks.
+`doc/integration.rst`, the integration notes, gives run r25's figures.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b3c1fa0: the RTL frozen at 164cb5c, the flow,
-constraints and checks of the run of record, and the hand-off views with an
-SDC for each mode and corner (tag `v1.0`). Later commits change only the
-documents, `runs/` and the text of the row in `signoff/pending`. Run r23 ([runs/r23.rst](runs/r23.rst)) is `make signoff` on a clean
-checkout of b3c1fa0 at the pinned 12 threads, followed by `make views-only`,
-`make views-check` and `make views-check-case`. Its record check compares
-the main figures with `runs/signoff.csv` (written by run r21) within 2% and
-passes. The targets table below gives r23's figures.
+Release 1.1 is commit c392b41 (tag `v1.1`): the RTL frozen at 164cb5c, and
+the flow, constraints and checks of run r25. Later commits change only the
+documents and `runs/`. Release 1.0 (tag `v1.0`, commit b3c1fa0, run r23)
+stays buildable from its tag.
 
-Signed off on r23 (SIGNOFF PASS, 29 checks): setup +24.7 ps at SS and hold
-+9.4 ps at FF in both modes, clock slew 46.5 ps at TT, port skew 33.7 ps at
-SS, drop 0.96% VDD and 0.85% VSS at 41.8 mW, die 30,157.5 um2, no router
-violation, DRC and LVS, bench, coverage, mutants, gate-level simulation and
-equivalence. The project's checks pass on the same database: scan shift,
-four-state, cells (48,116 placed, SLVT 13.0%), floorplan, stage margins, and
-the readback of every hand-off view.
+Changed from 1.0, each measured in runs/r24.rst and runs/r25.rst:
 
-Open in release 1.0:
+- Design repair splits every net of more than 16 loads (a limit of the flow
+  SDC alone) and longer than 100 um, at placement, after the tree and at
+  global route. The routed resistance of wide nets departed most from the
+  estimate (1.57 times it above 64 loads on run r23, 1.19 on single loads).
+- The layer RC is fitted on run r24, whose nets keep those limits: per-micron
+  values from its detailed route, each layer's resistance scaled to its
+  global-route estimate (x1.303 on M2, M3, M4 and M6, x1.172 on M5, none on
+  M7), and no capacitance scale.
+- The tree clusters sinks within 20 um, and after it a leaf whose sinks lie
+  more than 20 um from their centroid is split by place. The ECO placed no
+  clock twin on r25 (27 on r23).
+- `flow/setup/fit_grt_rc.py` prints the ratios by fanout, span and layer and
+  writes the per-layer table.
 
-- Route correlation: 8 of the 500 worst global-route paths beyond 5%
-  (mean -1.87%, worst +9.18% on the one path the ECO changed, seven
-  group-table entry 2 paths at -5.79% to -6.68%), after three attempts; best
-  figure 5 of 500 on run r16. It is the one row of `signoff/pending`, and
-  `make signoff` exits non-zero on it.
+Signed off on r25 (SIGNOFF PASS, 28 checks): setup +68.6 ps at SS and hold
++7.9 ps at FF in both modes, clock slew 30.1 ps at TT, port skew 38.6 ps at
+SS, drop 1.16% at 41.2 mW, die 30,157.5 um2, no router violation, DRC and
+LVS, bench, coverage, mutants, gate-level simulation and equivalence. The
+project's checks pass on the same database: scan shift, four-state, cells
+(49,875 placed, SLVT 13.5%), floorplan, route correlation and stage margins.
+
+Open in release 1.1:
+
+- The ECO still adds cells and routes the block again: on r25 five port-skew
+  buffers (port registers 45.5 to 47.4 ps early against the step's own
+  45 ps; sign-off's limit is 58.8 ps) and two data-slew buffers, with 37
+  hold delay cells after them.
+- The estimate reads 2.3% slower than extraction on average, because short
+  nets' capacitance reads high with the global route's gcell-centred pins.
 - Estimates: every figure that rests on the kit's typical-only SRAM views
   (SRAM paths at SS and FF, SRAM clock arrivals, power and drop) and the one
   RC rule set for all corners (`doc/integration.rst`, Known limits).
@@ -63,30 +68,30 @@ Open in release 1.0:
 ## Targets
 
 Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
-r23's GDS, as `make signoff` runs it. The flow figures are the flow's own
+r25's GDS, as `make signoff` runs it. The flow figures are the flow's own
 estimates, and the figures of the project's checks name their make target.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +24.7 ps at sign-off | r23 (runs/r23.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | +9.4 ps at FF, met in both modes | r23 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r23 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r23 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 13.0% (6,274 of 48,116) | r23, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 48,116 (+0.2%); the tree inserted 1,661 hold delay cells and global route 11 (their logs; r13: 52,117 placed and 5,716 delay cells) | r23, `make check-cells` |
-| starting utilization of the L | 54% | 54.54% of the core L in a 172.368 x 174.96 um box (56.93% at the end) | r23, `make check-floorplan` |
-| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r23 sign-off (goals) |
-| global-route overflow | none | none | r23 |
-| DRC, LVS, routing | no error beyond a stock block's | met: no router violation, short or open; DRC and LVS pass | r23 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 46.5 ps; 33.7 ps | r23 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r23 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.8 mW at TT; drop 0.96% VDD, 0.85% VSS | r23 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r23 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r23 sign-off |
-| four-state control outputs after reset | no X | none | r23, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r23, `make check-scan` |
-| route-estimate correlation | within 5% on 500 paths | not met: 8 of 500 beyond 5% (mean -1.87%, mean of magnitudes 1.90%, worst +9.18% at `u_group_table.g_entry[23].u_fill_gate.u_cell/ENA`); best of the three attempts r16, 5 of 500 | r23, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 391.9 ps against 470, placement -10.8 against 150, tree 20.1 against 60, global route 51.9 against 80 | r23, `make check-correlation` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +68.6 ps at sign-off | r25 (runs/r25.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +7.9 ps at FF, met in both modes | r25 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r25 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r25 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 13.5% (6,753 of 49,875) | r25, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 49,875 (+3.9%); the fanout limit of 16 added about 1,300 buffers at placement, and the tree inserted 736 hold delay cells (their logs) | r25, `make check-cells` |
+| starting utilization of the L | 54% | 54.54% of the core L in a 172.368 x 174.96 um box (57.36% at the end) | r25, `make check-floorplan` |
+| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r25 sign-off (goals) |
+| global-route overflow | none | none | r25 |
+| DRC, LVS, routing | no error beyond a stock block's | met: no router violation, short or open; DRC and LVS pass | r25 |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 30.1 ps; 38.6 ps | r25 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r25 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.2 mW at TT; drop 1.16% VDD, 0.90% VSS | r25 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r25 sign-off |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r25 sign-off |
+| four-state control outputs after reset | no X | none | r25, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r25, `make check-scan` |
+| route-estimate correlation | within 5% on 500 paths | met: none of 500 beyond 5% (mean +2.31%, mean of magnitudes 2.32%, worst +4.12% at `u_miss_queue.head[71]`, one path with a changed cell); release 1.0's run r23 read 8 of 500 | r25, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 355.9 ps against 470, placement -86.2 against 150, tree 6.0 against 60, global route 17.4 against 80 | r25, `make check-correlation` |
 
 ## Using the repository
 

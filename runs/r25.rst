@@ -33,6 +33,19 @@ Every path now lies within +4.1% and -2%, where r23's lay from -6.7% to
 +9.2%. The estimate reads 2.3% slow on average, because the capacitance keeps
 no scale and the global route's gcell-centred pins make short nets read high.
 
+The committed table against r25's extraction (``flow/setup/grt_spef.tcl``
+on r25's ``5_1_grt.odb``, ``flow/setup/fit_grt_rc.py --classes`` against
+sign-off's ``SS.spef``), extracted over estimate, over 49,818 nets and 72,823
+sinks::
+
+    driver-to-sink R   all 1.043   fanout 1 0.962   2-4 0.980   5-16 1.059   (17-64: 47 clock nets 0.977)
+                       span <10 1.027   10-25 1.058   25-50 1.047   50-100 1.036
+                       M2 1.074  M3 1.044  M4 1.014  M5 0.980  M6 1.076  M7 1.004 (225 sinks)
+    net C              all 0.899   span <10 0.681   10-25 0.918   25-50 0.980   50-100 1.007
+
+The resistance ratio spreads by 10.2% across fanout classes (r23 with its own
+table: 0.935 to 1.250, 33.7%).
+
 Stages
 ------
 

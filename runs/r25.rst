@@ -23,6 +23,8 @@ Result
   a changed cell. The stage margins pass: floorplan 355.9 ps against 470,
   placement -86.2 against 150, tree 6.0 against 60, global route 17.4
   against 80.
+- views: ``make views-check`` passes with all eight slacks within 0.001 ps
+  of sign-off; ``make views-check-case`` fails, a listed miss (Views below).
 
 Error distribution of the 500 paths (percent, each bin up to the next whole
 percent)::
@@ -151,6 +153,32 @@ cells (49,875 placed, +3.9% on the plan's 48,000, SLVT 13.5%) and floorplan
 ``make check-correlation`` (OpenRCX on the final database) gave the same
 lines as a session of its own with the ECO's extraction. It took about 18
 minutes on r25, against 5 on r23; the cause was not looked into.
+
+Views
+-----
+
+``make views-only`` wrote the views in 4 min 25 s. ``make views-check``
+passed in 60 s at 4 jobs, with all eight slacks equal to sign-off's::
+
+    views-check: func   slow   setup     +68.580    +68.580     -0.000  pass
+    views-check: func   slow   hold      +22.562    +22.562     -0.000  pass
+    views-check: func   fast   setup    +367.763   +367.763     +0.000  pass
+    views-check: func   fast   hold       +7.913     +7.913     -0.000  pass
+    views-check: shift  slow   setup   +5507.265  +5507.265     -0.000  pass
+    views-check: shift  slow   hold      +22.562    +22.562     -0.000  pass
+    views-check: shift  fast   setup   +5721.764  +5721.764     -0.001  pass
+    views-check: shift  fast   hold       +7.913     +7.913     -0.000  pass
+
+``make views-check-case`` failed. On the copy whose ``func`` SDCs take
+``req_valid`` 60 ps late, the check failed at FF as required::
+
+    views-check: func   fast   setup    +367.763   +308.435    -59.328  FAIL
+
+but read the slow corner unchanged (+68.580 ps), so the target's slow-corner
+line was not met. The ``req_valid`` path has more than 128.6 ps of setup
+slack at SS on r25, and the case's 60 ps came from run r22, where that path
+had 67.5 ps against the block's 24.7. It stays a listed miss of release 1.1;
+the case is not changed after the release.
 
 Tools
 -----

@@ -8,9 +8,8 @@ active-low reset, eight scan chains and one supply pair on an M8 and M9 mesh.
 Signals use M1 to M7. What the ports do is given in :doc:`interface`, and the
 internal structure in :doc:`specification`.
 
-The figures below are from run r23, the run of record and the run of release
-1.0 (runs/r23.rst), unless
-a table or paragraph names another source. ``scripts/integration_figures.tcl``
+The figures below are from run r25, the run of record and the run of release
+1.1 (runs/r25.rst), unless a table or paragraph names another source. ``scripts/integration_figures.tcl``
 prints them from a run's build folder, so that the next run can be measured in
 the same way::
 
@@ -32,7 +31,7 @@ M1 to M9 over it (``flow/floorplan.tcl``). Before global route
 notch's west edge, where a via would break the spacing of M2 or M4 to the
 notch. The abstract's obstructions already cover that strip.
 
-.. list-table:: Outline of run r23, read from ``6_final.odb``
+.. list-table:: Outline of run r25, read from ``6_final.odb``
    :header-rows: 1
 
    * - item
@@ -40,29 +39,29 @@ notch. The abstract's obstructions already cover that strip.
      - run
    * - die (bounding box)
      - (0, 0) to (172.368, 174.96), 30,158 um2
-     - r23, ``6_final.odb``
+     - r25, ``6_final.odb``
    * - core
      - (0, 0.27) to (172.368, 174.69), one row inside the south and north
        edges
-     - r23
+     - r25
    * - notch
      - (102.6, 112.86) to (172.368, 174.96), 69.768 x 62.1
-     - r23
+     - r25
    * - notch inner corner
      - (102.6, 112.86)
-     - r23
+     - r25
    * - L (die less notch)
      - 25,825 um2
-     - r23
+     - r25
    * - placement keep-out beside the notch's west edge
      - (101.412, 112.86) to (102.492, 174.96)
-     - r23
+     - r25
    * - M3 obstruction beside the notch's west edge
      - (102.537, 112.86) to (102.6, 174.96)
-     - r23
+     - r25
    * - rows under the notch
      - end at y = 111.78, 1.08 um below the notch
-     - r23
+     - r25
 
 The four ``fakeram_256x128`` stand on the south edge and the five
 ``fakeregfile_128x64`` along the south and east edges under the notch. The
@@ -81,7 +80,7 @@ upward, from south to north on a vertical edge and from west to east on a
 horizontal one. On the west edge the response group is placed lowest, then
 clock and reset, then the request group, with 2 um between groups.
 
-.. list-table:: Pins of run r23, read from ``6_final.odb`` (pin centres)
+.. list-table:: Pins of run r25, read from ``6_final.odb`` (pin centres)
    :header-rows: 1
 
    * - interface
@@ -147,9 +146,9 @@ Clock and port timing
 ---------------------
 
 ``clk_core`` is the only clock. It enters on the west edge (see Pins). In
-run r23 the pin drives two ``BUFx8`` cells, the roots of the tree's two
-branches, one with its origin at (14.364, 80.46) next to the pin and one at
-(81.702, 87.21).
+run r25 the pin drives two ``BUFx8`` cells, the roots of the tree's two
+branches, one with its origin at (12.312, 79.92) next to the pin and one at
+(81.216, 88.56).
 
 Every output is driven by a flop and every input is captured by a flop after
 a few gates, so no path runs from an input port to an output port. The
@@ -157,7 +156,7 @@ constraints are ``constraints/kittiwake_trq.sdc``, with the mode chosen by
 ``SDC_MODE`` (``func`` or ``shift``), and the limits are the specification's
 (``signoff/kittiwake_trq.limits.toml``).
 
-.. list-table:: Port budgets (time outside the block, ps), as run r23's
+.. list-table:: Port budgets (time outside the block, ps), as run r25's
    written SDCs carry them (the same at both corners)
    :header-rows: 1
 
@@ -194,15 +193,15 @@ registers on average, not from the ``clk_core`` pin. The SDC takes the
 reference from the sign-off command's ``at_mean_arrival`` procedure, which
 averages the arrival at every register clock pin of ``clk_core``, leaving out
 the SRAMs and the clock gates, and then names the register whose arrival is
-nearest that mean at each corner as the reference pin. In run r23 that is
-``u_group_table.g_entry[26].list_tail[4]`` at SS and
-``u_group_table.g_entry[28].page[15]`` at FF, in both modes, and each
+nearest that mean at each corner as the reference pin. In run r25 that is
+``u_group_table.g_entry[4].recorded`` at SS and
+``u_pending_buffer.free_map[4]`` at FF, in both modes, and each
 corner's written SDC names its own. A top whose
 registers at these ports see the edge at the block's mean arrival therefore
 has the full budget. Where they see it earlier or later, the difference must
 be counted against the budget.
 
-.. list-table:: Clock arrival at the block's registers, run r23 (ps)
+.. list-table:: Clock arrival at the block's registers, run r25 (ps)
    :header-rows: 1
 
    * - corner
@@ -211,38 +210,38 @@ be counted against the budget.
      - port registers, farthest from the mean (sign-off)
      - SRAM clock pins
    * - SS
-     - 390.5
-     - 300.3 to 520.9
-     - 33.7 (``u_miss_queue.g_ring[0].stored[61]``), limit 58.8
-     - 244.6 to 414.8
+     - 387.7
+     - 276.2 to 484.4
+     - 38.6 (``u_request_in.spare_entry[22]``), limit 58.8
+     - 247.3 to 434.0
    * - TT
-     - 286.7
-     - 222.4 to 382.5
-     - 23.1 (``u_pending_buffer.free_valid``)
-     - 180.4 to 304.9
+     - 283.6
+     - 203.0 to 354.6
+     - 28.7 (``u_request_in.spare_entry[22]``)
+     - 180.3 to 317.7
    * - FF
-     - 227.7
-     - 176.5 to 303.5
-     - 20.4 (``u_pending_buffer.free_valid``)
-     - 143.6 to 242.0
+     - 224.2
+     - 161.4 to 279.9
+     - 23.2 (``u_request_in.spare_entry[22]``)
+     - 142.3 to 251.5
 
-The means and port skews are sign-off's figures on run r23
+The means and port skews are sign-off's figures on run r25
 (``clock_arrival_clk_core_func_*`` and the ``clocks`` check, 416 port
 registers). The earliest and latest arrivals and the SRAM clock pins, all with
-the 5% derates, were measured on run r23's ``6_final.odb`` in one OpenROAD
+the 5% derates, were measured on run r25's ``6_final.odb`` in one OpenROAD
 session with all three corners, each with sign-off's SPEF of that corner
 (``SS.spef``, ``TT.spef``, ``FF.spef``), and the slow corner's ``func`` SDC of
-the views. The earliest register is ``u_miss_queue.g_ring[9].stored[74]`` at
-SS and TT and ``u_miss_queue.held[94]`` at FF, and the latest
-``u_group_table.g_entry[7].way[1]`` at every corner. The earliest SRAM clock
-pin is ``u_lookup.u_tlb_ram.g_way[3].u_ram/clk`` and the latest
-``u_pending_buffer.g_payload[1].g_half[0].u_payload_ram/rclk``. The session
-reads the same means as sign-off, and the same worst slacks at SS (setup
-+24.70 ps, hold +27.32 ps) and for hold at TT and FF (+17.88 and +9.41 ps).
-Its setup slacks at TT and FF (+223.08 and +312.09 ps) differ from sign-off's
-(+222.21 and +309.99 ps), because the slow corner's SDC times the port budgets
-against the slow corner's reference pin, and at both corners the worst setup
-path starts at ``req_valid``. With each corner's own SDC the views read
+the views. The earliest register is ``u_miss_queue.g_ring[1].stored[58]`` and
+the latest ``u_group_table.g_entry[3].list_head[3]``, at every corner. The
+earliest SRAM clock pin is ``u_lookup.u_tlb_ram.g_way[0].u_ram/clk`` and the
+latest ``u_pending_buffer.g_payload[0].g_half[0].u_payload_ram/rclk``. The
+session reads the same means as sign-off, and the same worst slacks at SS
+(setup +68.58 ps, hold +22.56 ps). At TT and FF its setup slacks (+293.81 and
++371.04 ps) and hold slacks (+15.57 and +7.72 ps) differ from sign-off's
+(+291.04, +367.76, +15.37 and +7.91 ps), because the slow corner's SDC times
+the port budgets against the slow corner's reference pin. Sign-off's worst
+setup path at TT and FF starts at ``req_data[2]``, and its worst hold path at
+TT at ``req_valid``. With each corner's own SDC the views read
 sign-off's figures (see Hand-off views).
 
 The timing model of each corner (see Hand-off views) counts its arcs from the
@@ -250,7 +249,7 @@ The timing model of each corner (see Hand-off views) counts its arcs from the
 undriven. Each figure below is the larger of the rise and fall values over the
 pins of its row.
 
-.. list-table:: Timing model of run r23 (``make views-only``, ps, outputs at
+.. list-table:: Timing model of run r25 (``make views-only``, ps, outputs at
    10 fF)
    :header-rows: 1
 
@@ -258,42 +257,42 @@ pins of its row.
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``clk_core`` pin capacitance
-     - 21.3 fF
-     - 21.6 fF
+     - 14.7 fF
+     - 15.0 fF
    * - clock tree path, shortest to longest
-     - 257.5 to 522.8
-     - 151.1 to 299.1
+     - 260.3 to 478.5
+     - 149.7 to 275.8
    * - request inputs, worst setup and hold
-     - 85.2 (``req_valid``), 280.5
-     - 35.0 (``req_valid``), 169.7
+     - 7.5 (``req_data[2]``), 298.4
+     - -16.7 (``req_data[2]``), 176.7
    * - ``rsp_ready``, setup and hold
-     - -25.1, 228.8
-     - -46.0, 147.3
+     - -8.3, 234.1
+     - -34.6, 154.4
    * - ``rst_n``, setup and hold
-     - -23.7, 221.2
-     - -40.8, 144.3
+     - -25.6, 229.1
+     - -40.7, 150.9
    * - ``walk_credit``, setup and hold
-     - 41.6, 136.7
-     - -16.3, 104.4
+     - -110.7, 273.8
+     - -84.5, 169.4
    * - fill inputs, worst setup and hold
-     - -48.3, 269.9
-     - -48.6, 168.9
+     - -47.2, 291.6
+     - -43.9, 177.1
    * - ``scan_in``, worst setup and hold
-     - -94.0, 268.4
-     - -86.7, 161.8
+     - -159.2, 288.8
+     - -112.6, 168.9
    * - clock to output, request and response ports
-     - 569.6 (``req_ready``)
-     - 317.2 (``req_ready``)
+     - 556.1 (``req_ready``)
+     - 317.0 (``rsp_valid``)
    * - clock to output, walker and fill ports
-     - 701.7 (``walk_valid``)
-     - 370.7 (``walk_valid``)
+     - 666.9 (``fill_ready``)
+     - 364.7 (``fill_ready``)
    * - clock to output, ``scan_out``
-     - 672.7 (``scan_out[4]``)
-     - 393.5 (``scan_out[4]``)
+     - 647.5 (``scan_out[7]``)
+     - 371.1 (``scan_out[7]``)
 
-Note that ``scan_in[7]`` presents 35.0 fF and ``scan_out[7]`` 30.0 fF in run
-r23's slow model (35.1 and 30.0 fF in the fast one), the largest other pin
-being ``clk_core`` (21.3 and 21.6 fF).
+Note that ``scan_out[5]`` presents 16.0 fF in both of run r25's models, more
+than ``clk_core``, which is the largest pin outside the scan ports. The
+largest ``scan_in`` pin is ``scan_in[6]`` (7.3 fF slow, 7.4 fF fast).
 
 Reset
 -----
@@ -319,7 +318,7 @@ edge by the scan pins. ``scan_en`` must be 0 in function and 1 for the whole
 of load and unload. It is also the test enable of every clock gate, so all
 gates are open in shift. Shift is timed at 100 MHz.
 
-.. list-table:: Scan chains of run r23 (``scan_chains.tsv``)
+.. list-table:: Scan chains of run r25 (``scan_chains.tsv``)
    :header-rows: 1
 
    * - chains
@@ -336,7 +335,7 @@ gates are open in shift. Shift is timed at 100 MHz.
 and again when the chains are put in clock-leaf order after the tree) gives
 each flop's chain, position from ``scan_in`` and whether the bit it holds is
 the complement of the bit at ``scan_in``. Pattern generation needs that
-file. On run r23 ``make check-scan`` shifted every chain on the final netlist
+file. On run r25 ``make check-scan`` shifted every chain on the final netlist
 as listed.
 
 Power
@@ -348,7 +347,7 @@ straps over the whole L, and M5 straps over each SRAM only, which reach its M4
 supply pins. Via stacks join the rails to M9 directly, two cuts wide, so
 that M3 to M7 stay free for signals.
 
-.. list-table:: Supply grid of run r23, read from ``6_final.odb`` (um)
+.. list-table:: Supply grid of run r25, read from ``6_final.odb`` (um)
    :header-rows: 1
 
    * - layer
@@ -375,7 +374,7 @@ that M3 to M7 stay free for signals.
 The top connects to the M9 straps, which are the block's supply pins. The
 abstract LEF also lists the M1, M2 and M8 shapes of each net as pin shapes.
 
-.. list-table:: M9 supply straps of run r23, read from ``6_final.odb``
+.. list-table:: M9 supply straps of run r25, read from ``6_final.odb``
    :header-rows: 1
 
    * - net
@@ -399,10 +398,10 @@ y. Each site is a 20 um pad, and it feeds its net at the points every 2 um
 along each M9 strap of that net under the pad. The points are generated by
 ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. Sites that
 fall in the notch have no strap under them and are left out. The committed
-file matches what the script writes from run r23's ``6_final.odb``, and
+file matches what the script writes from run r25's ``6_final.odb``, and
 sign-off fed each net at its 297 points.
 
-.. list-table:: Bump sites assumed by the drop analysis, on run r23's M9 straps
+.. list-table:: Bump sites assumed by the drop analysis, on run r25's M9 straps
    :header-rows: 1
 
    * - net
@@ -423,21 +422,20 @@ Each SRAM counts its Liberty power under the testbench workload plus 3 mW
 ``macro_mw`` in ``signoff/kittiwake_trq.limits.toml`` and the specification's
 Power grid section state. The drop limit is 2% per rail.
 
-.. list-table:: Power and drop, run r23 sign-off (TT, workload run)
+.. list-table:: Power and drop, run r25 sign-off (TT, workload run)
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 41.8 mW (estimate)
+     - 41.2 mW (estimate)
    * - SRAM power, including 19.5 mW of stated figures
      - 29.2 mW (estimate)
    * - drop, ``VDD``
-     - 0.96%, 6.74 mV (estimate), worst at
-       ``clkbuf_0_u_group_table.g_entry[16].tail_clock``
+     - 1.16%, 8.11 mV (estimate), worst at ``clkbuf_3_4_0_clk_core_regs``
    * - drop, ``VSS``
-     - 0.85%, 5.96 mV (estimate), worst at
-       ``clkbuf_0_u_group_table.g_entry[21].alloc_clock``
+     - 0.90%, 6.32 mV (estimate), worst at
+       ``clkbuf_2_0_0_u_group_table.g_entry[1].alloc_clock``
 
 The drop is measured from ideal supplies at the feed points. The top's own
 drop from the bumps to those points adds to it, so the chip's drop budget
@@ -501,7 +499,7 @@ report of the same database, within 1 ps. The views must come from the database 
 compared). ``make views-check-case`` shows the check failing on a copy whose
 two ``func`` SDCs take ``req_valid`` 60 ps late.
 
-.. list-table:: Readback of run r23's views against run r23's sign-off (ps)
+.. list-table:: Readback of run r25's views against run r25's sign-off (ps)
    :header-rows: 1
 
    * - mode
@@ -512,36 +510,39 @@ two ``func`` SDCs take ``req_valid`` 60 ps late.
      - hold, readback
    * - ``func``
      - SS
-     - +24.701
-     - +24.701
-     - +27.323
-     - +27.323
+     - +68.580
+     - +68.580
+     - +22.562
+     - +22.562
    * - ``func``
      - FF
-     - +309.992
-     - +309.992
-     - +9.405
-     - +9.405
+     - +367.763
+     - +367.763
+     - +7.913
+     - +7.913
    * - ``shift``
      - SS
-     - +5421.521
-     - +5421.521
-     - +27.323
-     - +27.323
+     - +5507.265
+     - +5507.265
+     - +22.562
+     - +22.562
    * - ``shift``
      - FF
-     - +5663.992
-     - +5663.992
-     - +9.405
-     - +9.405
+     - +5721.764
+     - +5721.764
+     - +7.913
+     - +7.913
 
-Every row agrees to 0.001 ps. Through run r21 the views had one SDC a mode,
+Every row agrees within 0.001 ps. Through run r21 the views had one SDC a mode,
 written at the slow corner, and the fast corner read it with the slow
 corner's reference pin: its setup slacks came out 0.25 ps (run r16) and
 2.1 ps (run r21) better than sign-off's, since at FF the worst setup path
-starts at ``req_valid``. On run r23 ``make views-check-case`` takes
-``req_valid`` 60 ps late in both ``func`` SDCs and the check fails, with
-``func`` setup -17.2 ps off sign-off at SS and -60.0 ps at FF. The kit's
+started at ``req_valid``. On run r25 ``make views-check-case`` takes
+``req_valid`` 60 ps late in both ``func`` SDCs, and the check fails at FF
+only, with ``func`` setup -59.3 ps off sign-off. At SS the readback equals
+sign-off, because the worst setup path there does not start at a port and
+every ``req_valid`` path stays above it even 60 ps late. The target expects a
+failure at both corners, so it exits with an error on run r25. The kit's
 SEQ files are read without the clock gates' falling-arc
 condition, as sign-off reads them: with that condition no rising edge passes a
 gate held open by ``scan_en``, and no path to a gated register is timed in
@@ -568,7 +569,7 @@ what the next blocks on this flow start from.
      - ``flow/setup/make_setup.tcl`` from the slow Liberty of LVT, SLVT and
        RVT in the installed kit
      - generated from the kit for each run through r13; the committed copy
-       from r14 on, unchanged through r23
+       from r14 on, unchanged through r25
    * - clock-cell list: ``BUFx4``, ``BUFx4f``, ``BUFx5``, ``BUFx6f``,
        ``BUFx8`` and ``CKINVDCx5p33``, ``CKINVDCx6p67``, ``CKINVDCx8``,
        ``INVx4`` to ``INVx8``, all LVT
@@ -577,61 +578,61 @@ what the next blocks on this flow start from.
      - as above
    * - per-layer R and C for placement and global route
      - ``flow/setup/layer_rc.tcl``
-     - ``flow/setup/fit_layer_rc.tcl``, fitted to OpenRCX extraction of a
-       routed block (M1, M8 and M9 kept from the table before). Then
-       ``flow/setup/fit_grt_rc.py`` scales the R and C of every layer and
-       the ``-signal`` wire RC, so that the global-route estimate
-       (``flow/setup/grt_spef.tcl``) of a run matches the extraction of its
-       final database in driver-to-sink resistance and net capacitance. Via
-       resistance and the ``-clock`` wire RC are not scaled
+     - ``flow/setup/fit_layer_rc.tcl`` fits each layer's R and C per micron
+       to OpenRCX extraction of a run's detailed route (M1, M8 and M9 kept
+       from run r14's values). Then ``flow/setup/fit_grt_rc.py --per-layer``
+       compares the global-route estimate of the same run
+       (``flow/setup/grt_spef.tcl``) with the extraction of its routed
+       database, sink by sink on the nets of at most 16 loads and 100 um,
+       and scales each layer's resistance by the driver-to-sink ratio of the
+       nets routed mainly on that layer. Layers within 5% of one another
+       share one scale, which the ``-signal`` wire resistance also takes.
+       Capacitance, via resistance and the ``-clock`` wire RC are not scaled
+       (:doc:`specification`, Timing correlation)
      - fitted on r14 (21,950 nets; capacitance +3.6% mean and 18.9% rms
        error, resistance +0.0% and 1.1%) and used unscaled by r16. Scaled on
        r16 (47,655 nets and 68,194 sinks; resistance x1.3337, capacitance
-       x0.9152), used by r18 to r23. Runs r8 to r14 used the fit on r7.
-       Error on r23 (``grt_spef.tcl`` on its ``5_1_grt.odb`` with this
-       table, and ``fit_grt_rc.py`` against sign-off's ``SS.spef``, output
-       to a scratch file): over 47,773 nets and 75,258 sinks the extraction
-       gives 1.0505 times the estimate's driver-to-sink resistance (the
-       estimate 4.8% low) and 0.9984 times its net capacitance (0.2% high)
+       x0.9152), used by r18 to r24. Runs r8 to r14 used the fit on r7.
+       Fitted on r24 (23,884 nets; capacitance +4.3% mean and 19.7% rms
+       error, resistance -0.2% and 1.1%) and scaled on its 49,527 nets and
+       63,863 sinks within the limits (resistance of M2, M3, M4 and M6
+       x1.303 in common, of M5 x1.172, of M1, M7, M8 and M9 unscaled), used
+       by r25. Error on r25 (``grt_spef.tcl`` on its ``5_1_grt.odb`` with
+       this table, and ``fit_grt_rc.py`` against sign-off's ``SS.spef``,
+       output to a scratch file): over 49,818 nets and 72,823 sinks the
+       extraction gives 1.0428 times the estimate's driver-to-sink
+       resistance (the estimate 4.1% low) and 0.8993 times its net
+       capacitance (11.2% high)
    * - setup and hold margin of each stage
      - ``flow/setup/margins.tsv``
      - by hand, from the slack that a routed run's 200 worst endpoints lose
        by sign-off
-     - r9 and r13, used in r14 to r23: the floorplan 470 ps and global
+     - r9 and r13, used in r14 to r25: the floorplan 470 ps and global
        route 80 ps, each the largest loss on record (426.6 ps in r9,
        73.6 ps in r13) plus 10%, rounded up to 10 ps, the tree 60 ps (r9
-       lost 51.3 ps) and placement 150 ps (r9 lost 38.1 ps)
+       lost 51.3 ps) and placement 150 ps (r9 lost 38.1 ps). On r25 the
+       floorplan loses 355.9 ps, placement -86.2 ps, the tree 6.0 ps and
+       global route 17.4 ps
 
 The floorplan and global-route margins were raised after run r13's correlation
-check found them 25.7 ps and 3.6 ps short of that run's losses. On run r23
-every stage's margin covers its loss (391.9 ps from the floorplan, -10.8 ps
-from placement, 20.1 ps from the tree and 51.9 ps from global route,
-``make check-correlation``).
+check found them 25.7 ps and 3.6 ps short of that run's losses. On run r25
+every stage's margin covers its loss (``make check-correlation``).
 
 Known limits
 ------------
 
 ``signoff/pending`` lists the targets of the specification that are not yet
 met, each with its figure and the run that measured it. Sign-off passes on run
-r23 (SIGNOFF PASS, 29 checks), and one item of the project's own checks is
-open.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure, run r23
-   * - route correlation (``make check-correlation``, OpenRCX extraction of
-       the final database)
-     - 8 of the 500 worst global-route paths beyond 5% between global-route
-       and extracted path delay (mean -1.87%, mean of magnitudes 1.90%).
-       Seven end in group-table entry 2 with the estimate below the
-       extraction (-5.79% to -6.68%, worst
-       ``u_group_table.g_entry[2].page[19]``) and no cell changed after
-       global route. The eighth, ``u_group_table.g_entry[23].u_fill_gate``
-       (+9.18%), is the one path of the 500 whose cells the ECO changed
-       (five flavour swaps). The item stays open after three attempts; its
-       best figure is run r16's, 5 of 500
+r25 (SIGNOFF PASS, 28 checks passed), and so do the project's own checks that
+``make signoff`` runs on the same database (scan shift, four-state, cells,
+floorplan, route correlation and stage margins), so the list holds no item.
+Route correlation, the one item open in release 1.0 (8 of the 500 worst
+global-route paths beyond 5% on run r23), passes on run r25 with the fanout
+and length limits of design repair and the layer RC fitted on run r24. None
+of the 500 paths is beyond 5% between global-route and extracted path delay
+(mean +2.31%, mean of magnitudes 2.32%, worst +4.12% at
+``u_miss_queue.head[71]``), and one of them runs through cells changed after
+global route (``make check-correlation``).
 
 The SRAM views of the kit (``fakeram_256x128``, ``fakeregfile_128x64``) are
 typical only, so every figure that rests on them is an estimate:
@@ -647,7 +648,7 @@ The views carry further limits that an integrator must allow for:
 * The abstract LEF's ``SIZE`` is the bounding box. Its obstructions cover the
   L only, so the top must let the walker overlap the macro in the notch.
 * The GDS holds no SRAM layout, and sign-off's DRC and LVS took the SRAMs as
-  black boxes by their LEF pins. In run r23 the DRC deck ran on 65 of the
+  black boxes by their LEF pins. In run r25 the DRC deck ran on 65 of the
   die's 324 windows, and LVS traced metal and vias to cell pins without device
   extraction, since the kit has no LVS deck.
 * The kit has one RC rule set, so the SS, TT and FF parasitics are one

@@ -180,6 +180,15 @@ slack at SS on r25, and the case's 60 ps came from run r22, where that path
 had 67.5 ps against the block's 24.7. It stays a listed miss of release 1.1;
 the case is not changed after the release.
 
+Not done
+--------
+
+The leaf split after the tree (``clock_split_leaves`` in
+``flow/clock_relocate.tcl``) repeats about 20 lines of the ECO's twin step
+(``eco_clock_slew`` in ``flow/eco_fixes.tcl``), and the project's duplicate
+check lists the pair. The two were not merged, since the flow of the release
+is not changed after it.
+
 Tools
 -----
 

@@ -208,6 +208,10 @@ Configuration registers
      - number of page-group entries built in; a write is ignored and
        answered with the value
 
+A read of ``FILL_ERRORS`` counts every fill dropped at an edge before the one
+that accepted the read. ``REQUEST_ERRORS`` counts in request order. A count in
+the cycle of a clearing write is kept, so the write is answered 1.
+
 A configuration packet is answered with status ``CONFIG``. The value field
 holds the register's value after the packet (the stored value for a write,
 the value read for a read, 0 for ``INVALIDATE``). A packet with an unknown
@@ -220,13 +224,15 @@ Request port
 
 ``req_ready`` is registered. It is 1 only while the block can take a lookup
 in the next cycle whatever its outcome, so there is no combinational path
-from ``req_valid`` to ``req_ready``. With ``rsp_ready`` held at 1 and every
+from ``req_valid`` to ``req_ready``. ``req_valid`` may fall, and ``req_data``
+change, before the request is taken. With ``rsp_ready`` held at 1 and every
 lookup a hit, the block accepts one request and delivers one response every
 cycle without a gap.
 
 Hit latency: a lookup that hits, accepted at edge *k* with no other response
 waiting and ``rsp_ready`` at 1, is presented with ``rsp_valid`` from edge
-*k* + 4. The specification allows at most 6.
+*k* + 4, one cycle later for each refill that takes the TLB port while it
+waits to read. The specification allows at most 6 without such contention.
 
 ``req_ready`` is 0 while ``rst_n`` is asserted, during the clear that follows
 reset, from the edge that accepts an invalidate until that invalidate's

@@ -112,9 +112,9 @@ export VT_SWAP_SETUP_GUARD = 30
 
 # New cells in the ECO, before its route (flow/eco_fixes.tcl), all measured on the extracted
 # block. Port skew: a leaf buffer whose port registers come more than 45 ps before the mean at
-# the slow corner (sign-off's limit 58.8 ps, 5% of the period) gets a BUFx2 ahead of it, up to
-# three; on r10's routed block (r10pre) two leaves of the pending buffer's write clock went from
-# -71.9 ps to -37.5 ps with two each. Clock-pin slew: sign-off's limit is 60 ps at TT, which read
+# the slow corner (sign-off's limit 58.8 ps, 5% of the period) gets the smallest buffer of the
+# clock-cell list ahead of it, up to three; on r10's routed block (r10pre) two leaves of the
+# pending buffer's write clock went from -71.9 ps to -37.5 ps with two BUFx2 each. Clock-pin slew: sign-off's limit is 60 ps at TT, which read
 # 0.91 of the slow corner's slew on r10pre's worst pin (68.2 against 75.2 ps), so a leaf with a
 # pin over 60 ps at the slow corner gets a twin of its buffer for the group of its sinks farther
 # from it (two groups by place), and again while the far group left to it lies more than
@@ -124,7 +124,7 @@ export VT_SWAP_SETUP_GUARD = 30
 # a port's own buffer over 288 ps takes a BUFx6f.
 export ECO_PORT_SKEW_CLOCK = clk_core
 export ECO_PORT_SKEW_PS = 45
-export ECO_PORT_SKEW_CELL = BUFx2_ASAP7_75t_L
+export ECO_PORT_SKEW_CELL = $(firstword $(CLOCK_BUFFERS))
 export ECO_CLOCK_SLEW_PS = 60
 export ECO_CLOCK_TWIN_REACH_UM = 20
 export ECO_SLEW_LIMIT_PS = 288

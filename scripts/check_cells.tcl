@@ -1,5 +1,5 @@
 # openroad -no_init -exit scripts/check_cells.tcl, with CHECK_DB set to a placed or routed database
-# and optionally SLVT_LIMIT (percent, default 35)
+# and CLOCK_CELLS (the clock-cell list), and optionally SLVT_LIMIT (percent, default 35)
 
 set slvt_limit 35.0
 if { [info exists ::env(SLVT_LIMIT)] && $::env(SLVT_LIMIT) ne "" } {
@@ -61,6 +61,58 @@ puts [format "check_cells: %d placed cells, %+.1f%% against the planned %d (ceil
         $cells [expr { 100.0 * ($cells - $planned_cells) / $planned_cells }] $planned_cells $cell_ceiling]
 if { $cells > $cell_ceiling } {
   check_fail "$cells placed cells are above the ceiling of $cell_ceiling"
+}
+
+# clock cells: every buffer and inverter between clk_core and the clock pins of the registers
+# and SRAMs comes from the clock-cell list, the ECO's included
+if { ![info exists ::env(CLOCK_CELLS)] || [llength $::env(CLOCK_CELLS)] == 0 } {
+  check_fail "no clock-cell list (CLOCK_CELLS)"
+} else {
+  set clock_port [$block findBTerm clk_core]
+  if { $clock_port eq "NULL" || [$clock_port getNet] eq "NULL" } {
+    check_fail "no net on the port clk_core"
+    set nets {}
+  } else {
+    set nets [list [$clock_port getNet]]
+  }
+  set seen [dict create]
+  set clock_cells 0
+  set clock_gates 0
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if { [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if { [string match ICGx* $name] } {
+        incr clock_gates
+      } elseif { [$master isBlock] || [$master isSequential] } {
+        continue
+      } elseif { [regexp {^(BUF|INV|CKINV|HB)} $name] } {
+        incr clock_cells
+        if { $name ni $::env(CLOCK_CELLS) } {
+          check_fail "[$inst getName] on the clock net [$net getName] is a $name, not on the clock-cell list"
+        }
+      } else {
+        check_fail "[$inst getName] on the clock net [$net getName] is a $name, neither a clock cell nor a clock gate"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts [format "check_cells: %d clock buffers and inverters, %d clock gates" $clock_cells $clock_gates]
 }
 
 if { $failures } {

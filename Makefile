@@ -20,6 +20,11 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
+# the bench at the largest group count allowed
+.PHONY: bench-groups
+bench-groups:
+	scripts/bench_groups.sh 48
+
 # landing checks, as CI runs them
 .PHONY: ci
 ci:

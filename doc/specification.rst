@@ -84,7 +84,7 @@ instantiated only inside their wrappers.
      - fill register, ``fill_ready`` and the refill register
    * - ``ktrq_age_matrix``
      - order of woken groups, oldest-woken select, age against
-       ``AGE_LIMIT``
+       ``AGE_LIMIT``, over-limit flag of each filled group
    * - ``ktrq_pending_buffer``
      - 256-entry free map, payload in four ``fakeregfile_128x64``, links in a
        fifth
@@ -118,12 +118,29 @@ holds ready, writes the payload and appends the entry to the group's list.
 
 A miss whose bank is full and that matches no group moves to the bank's held
 slot, and the queue goes on, so misses to other banks pass it. When an entry
-of that bank frees, the held miss takes it before any newer miss can. A
-second miss to a bank whose held slot is taken is written back at the tail of
-the miss queue in its compare cycle and compared again later. The group table
-allocates at most one entry a cycle, and the held miss wins it.
+of that bank frees, the held miss takes it before any newer miss can. The
+group table allocates at most one entry a cycle, and the held miss wins it.
 
-The plan had the second miss wait at the head of the queue. The pipeline
+A miss that matches no group is written back at the tail of the miss queue in
+its compare cycle, and compared again later, while its bank's held slot is
+taken or while an older miss of its bank waits. The first time a miss is
+written back it takes the next of its bank's sixteen tickets, and the ticket
+stays live until the miss leaves the queue by any route (held slot,
+allocation, merge or late hit). Only the miss with its bank's oldest live
+ticket may take the held slot or allocate, and a miss without a ticket is
+written back whenever its bank has a live ticket. Misses without a ticket
+reach the head in the order they were accepted and take their tickets in
+that order, so the oldest blocked miss of a bank takes the bank's next freed
+entry through the held slot. The order in the ring cannot stand in for the
+tickets, because a written-back miss goes behind misses accepted after it.
+
+A miss that leaves by a merge or a late hit can leave a gap in the tickets,
+which the bank's oldest-ticket pointer steps over at one ticket a cycle. A
+ticket is not given out while it would equal the oldest live one, and the
+miss then goes round once more without a ticket.
+
+The plan had a miss whose bank's held slot is taken wait at the head of the
+queue. The pipeline
 model found that this deadlocks against the DONE rule below: a bank full of
 DONE groups waits for a miss that read the TLB before their refills, that
 miss waits at the head for the held slot, and the held miss waits for an
@@ -149,7 +166,15 @@ that slot. Drained responses and late hits share one write port into the miss
 class, so a late hit waits at the head of the miss queue for one cycle when a
 drained response lands in the same cycle. The drain keeps the last free slot
 for a late hit whenever a miss is at the head of the miss queue, because the
-late-hit decision comes from the group-table compare of the same cycle. A drained group stays allocated and answers late hits until every
+late-hit decision comes from the group-table compare of the same cycle.
+While the drain walks a list or a ready group waits for it, a late hit in turn
+is written only if it leaves a miss-class slot free, and otherwise waits at
+the head of the miss queue. The drain can then read in every cycle in which a
+late hit is written, so late hits that come as fast as the response port
+takes responses cannot keep a group from draining. With no group to drain, a
+late hit may take the last free slot.
+
+A drained group stays allocated and answers late hits until every
 lookup that read the TLB before its refill write has passed the group table.
 Only then is it freed, so a lookup that read the set before the refill write
 always meets the group, and the TLB never holds one page twice. The rule is
@@ -175,6 +200,18 @@ hits, each with its group's fill time). Hits go first. A woken group's age
 counts from its fill until its last response has left the output register.
 While any such age is over ``AGE_LIMIT``, the miss class goes first.
 ``AGE_LIMIT`` is at least 8 cycles, so no miss response waits without bound.
+
+Fill times and ages are 16 bits and wrap after 65,536 cycles, so the
+over-limit state is kept in flags that do not. The age matrix compares the age
+of every filled group in turn, one group a cycle, and sets the group's flag
+once the age exceeds ``AGE_LIMIT``. The flag is held until the group is freed.
+Every response written into the miss class, drained or late hit, carries its
+group's flag, and a miss-class entry is over the limit from its write if the
+flag was set, or from the cycle after its own age exceeds the limit, until it
+is read. The miss class goes first while the oldest woken group's age is over
+the limit, or any group flag or miss-class entry is over it. A group other
+than the oldest woken one is therefore flagged at most ``GROUPS`` cycles
+after its age passes the limit.
 
 Reset, clear and invalidate
 ---------------------------
@@ -335,8 +372,10 @@ repair, working on estimated wires, leave short:
 - port skew: the last flop of each scan chain drives its ``scan_out`` port, so
   it is a port register too (416 in all: 400 functional and the chains' ends).
   A leaf buffer whose port registers come more than 45 ps before the mean
-  arrival at the slow corner gets a BUFx2 ahead of its input, up to three
-  (the limit is 5% of the period, 58.8 ps);
+  arrival at the slow corner gets the smallest buffer of the clock-cell list
+  (BUFx4) ahead of its input, up to three (the limit is 5% of the period,
+  58.8 ps). ``make check-cells`` fails on any buffer or inverter between
+  ``clk_core`` and the clock pins that is not on the list;
 - clock-pin slew: a leaf with a pin over 60 ps at the slow corner gets a twin
   of its buffer, hung from the same parent net, for the group of its sinks
   farther from the buffer when they are split in two by place (sign-off's

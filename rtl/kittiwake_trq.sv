@@ -146,6 +146,7 @@ module kittiwake_trq
   logic                   head_pop;
   logic                   head_hold;
   logic                   head_requeue;
+  logic                   head_yields;
   logic [BANKS-1:0]       held_valid;
   miss_t [BANKS-1:0]      held;
   logic [BANKS-1:0]       held_take;
@@ -164,6 +165,7 @@ module kittiwake_trq
     .head_pop        (head_pop),
     .head_hold       (head_hold),
     .head_requeue    (head_requeue),
+    .head_yields     (head_yields),
     .held_valid      (held_valid),
     .held            (held),
     .held_take       (held_take),
@@ -195,11 +197,14 @@ module kittiwake_trq
   logic [GROUPS-1:0][PENDING_W-1:0] group_head;
   logic [GROUPS-1:0][PENDING_W-1:0] group_tail;
   logic [GROUPS-1:0][TIME_W-1:0]    group_fill_time;
+  logic [GROUPS-1:0]                group_filled;
+  logic [GROUPS-1:0]                group_over;
   logic                             drain_landing;
   logic [GROUPS-1:0]                drain_group;
   logic [PPAGE_W-1:0]               answer_ppage;
   logic [ATTR_W-1:0]                answer_attr;
   logic [TIME_W-1:0]                answer_fill_time;
+  logic                             answer_over;
   logic                             groups_free;
 
   ktrq_group_table #(
@@ -215,6 +220,7 @@ module kittiwake_trq
     .head_pop           (head_pop),
     .head_hold          (head_hold),
     .head_requeue       (head_requeue),
+    .head_yields        (head_yields),
     .miss_valid         (miss_valid),
     .held_valid         (held_valid),
     .held               (held),
@@ -247,9 +253,12 @@ module kittiwake_trq
     .group_head         (group_head),
     .group_tail         (group_tail),
     .group_fill_time    (group_fill_time),
+    .group_filled       (group_filled),
+    .group_over         (group_over),
     .answer_ppage       (answer_ppage),
     .answer_attr        (answer_attr),
     .answer_fill_time   (answer_fill_time),
+    .answer_over        (answer_over),
     .groups_free        (groups_free)
   );
 
@@ -306,11 +315,13 @@ module kittiwake_trq
     .wake               (wake),
     .start              (drain_start),
     .retire             (drain_done),
+    .filled             (group_filled),
     .fill_time          (group_fill_time),
     .time_now           (time_now),
     .age_limit          (age_limit),
     .oldest_ready       (oldest_ready),
     .oldest_ready_valid (oldest_ready_valid),
+    .group_over         (group_over),
     .woken_over_limit   (woken_over_limit)
   );
 
@@ -346,6 +357,7 @@ module kittiwake_trq
   logic              miss_rsp_valid;
   response_t         miss_rsp;
   logic [TIME_W-1:0] miss_rsp_fill_time;
+  logic              miss_rsp_over;
   logic              miss_rsp_taken;
   logic              miss_class_empty;
 
@@ -365,6 +377,7 @@ module kittiwake_trq
     .answer_ppage       (answer_ppage),
     .answer_attr        (answer_attr),
     .answer_fill_time   (answer_fill_time),
+    .answer_over        (answer_over),
     .read_open          (read_open),
     .read_valid         (read_valid),
     .read_entry         (read_entry),
@@ -379,6 +392,7 @@ module kittiwake_trq
     .miss_rsp_valid     (miss_rsp_valid),
     .miss_rsp           (miss_rsp),
     .miss_rsp_fill_time (miss_rsp_fill_time),
+    .miss_rsp_over      (miss_rsp_over),
     .miss_rsp_taken     (miss_rsp_taken)
   );
 
@@ -395,6 +409,7 @@ module kittiwake_trq
     .miss_rsp_valid     (miss_rsp_valid),
     .miss_rsp           (miss_rsp),
     .miss_rsp_fill_time (miss_rsp_fill_time),
+    .miss_rsp_over      (miss_rsp_over),
     .miss_rsp_taken     (miss_rsp_taken),
     .miss_class_empty   (miss_class_empty),
     .woken_over_limit   (woken_over_limit),

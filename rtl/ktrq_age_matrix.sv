@@ -9,12 +9,14 @@ module ktrq_age_matrix
   input  logic [GROUPS-1:0]             wake,
   input  logic [GROUPS-1:0]             start,
   input  logic [GROUPS-1:0]             retire,
+  input  logic [GROUPS-1:0]             filled,
   input  logic [GROUPS-1:0][TIME_W-1:0] fill_time,
   input  logic [TIME_W-1:0]             time_now,
   input  logic [AGE_W-1:0]              age_limit,
 
   output logic [GROUPS-1:0]             oldest_ready,
   output logic                          oldest_ready_valid,
+  output logic [GROUPS-1:0]             group_over,
   output logic                          woken_over_limit
 );
 
@@ -92,7 +94,46 @@ module ktrq_age_matrix
     if (reset) begin
       woken_over_limit <= 1'b0;
     end else begin
-      woken_over_limit <= woken != '0 && age > TIME_W'(age_limit);
+      woken_over_limit <= (woken != '0 && age > TIME_W'(age_limit)) || group_over != '0;
+    end
+  end
+
+  // over-limit flags
+  // An age is TIME_W bits and wraps after a long stall on rsp_ready. Every
+  // filled group is therefore compared in turn, one a cycle, and its flag is
+  // held until the group is freed.
+  localparam int SCAN_W = $clog2(GROUPS);
+
+  logic [SCAN_W-1:0] scan_pointer;
+  logic [GROUPS-1:0] scan_select;
+  logic [TIME_W-1:0] scan_fill_time;
+  logic [TIME_W-1:0] scan_age;
+  logic              scan_over;
+
+  always_ff @(posedge clk) begin
+    if (reset || scan_pointer == SCAN_W'(GROUPS - 1)) begin
+      scan_pointer <= '0;
+    end else begin
+      scan_pointer <= scan_pointer + 1'b1;
+    end
+  end
+
+  always_comb begin
+    scan_fill_time = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      scan_select[group] = scan_pointer == SCAN_W'(group);
+      scan_fill_time = scan_fill_time | (fill_time[group] & {TIME_W{scan_select[group]}});
+    end
+  end
+
+  assign scan_age = time_now - scan_fill_time;
+  assign scan_over = scan_age > TIME_W'(age_limit);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_over <= '0;
+    end else begin
+      group_over <= filled & (group_over | (scan_select & {GROUPS{scan_over}}));
     end
   end
 

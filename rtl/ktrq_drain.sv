@@ -17,6 +17,7 @@ module ktrq_drain
   input  logic [PPAGE_W-1:0]               answer_ppage,
   input  logic [ATTR_W-1:0]                answer_attr,
   input  logic [TIME_W-1:0]                answer_fill_time,
+  input  logic                             answer_over,
 
   output logic                             read_open,
   output logic                             read_valid,
@@ -34,6 +35,7 @@ module ktrq_drain
   output logic                             miss_rsp_valid,
   output response_t                        miss_rsp,
   output logic [TIME_W-1:0]                miss_rsp_fill_time,
+  output logic                             miss_rsp_over,
   input  logic                             miss_rsp_taken
 );
 
@@ -54,9 +56,14 @@ module ktrq_drain
   assign slots_claimed = slots_used + SLOTS_W'(landing);
   assign issue_room = slots_claimed < SLOTS_W'(MISS_SLOTS - 1) || (slots_claimed == SLOTS_W'(MISS_SLOTS - 1) && !head_offered);
 
-  // the arbiter takes one miss-class write a cycle, so a late hit also waits
-  // while a drained response lands
-  assign late_hit_room = !landing && slots_used < SLOTS_W'(MISS_SLOTS);
+  // A late hit waits while a drained response lands, because the arbiter takes
+  // one miss-class write a cycle. While a group is drained or waits for the
+  // drain, a late hit must also leave a slot free, or late hits arriving as
+  // fast as rsp_ready takes responses would hold issue_room low for good.
+  logic drain_waiting;
+
+  assign drain_waiting = active || oldest_ready_valid;
+  assign late_hit_room = !landing && (slots_used < SLOTS_W'(MISS_SLOTS - 1) || (slots_used == SLOTS_W'(MISS_SLOTS - 1) && !drain_waiting));
 
   // list walk
   logic                 finishing;
@@ -127,6 +134,7 @@ module ktrq_drain
   assign miss_rsp.ppage = answer_ppage;
   assign miss_rsp.attr = answer_attr;
   assign miss_rsp_fill_time = answer_fill_time;
+  assign miss_rsp_over = answer_over;
 
   always_ff @(posedge clk) begin
     if (reset) begin

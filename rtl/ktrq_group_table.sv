@@ -14,6 +14,7 @@ module ktrq_group_table
   output logic                             head_pop,
   output logic                             head_hold,
   output logic                             head_requeue,
+  input  logic                             head_yields,
   input  logic                             miss_valid,
   input  logic [BANKS-1:0]                 held_valid,
   input  miss_t [BANKS-1:0]                held,
@@ -51,9 +52,12 @@ module ktrq_group_table
   output logic [GROUPS-1:0][PENDING_W-1:0] group_head,
   output logic [GROUPS-1:0][PENDING_W-1:0] group_tail,
   output logic [GROUPS-1:0][TIME_W-1:0]    group_fill_time,
+  output logic [GROUPS-1:0]                group_filled,
+  input  logic [GROUPS-1:0]                group_over,
   output logic [PPAGE_W-1:0]               answer_ppage,
   output logic [ATTR_W-1:0]                answer_attr,
   output logic [TIME_W-1:0]                answer_fill_time,
+  output logic                             answer_over,
 
   output logic                             groups_free
 );
@@ -86,6 +90,7 @@ module ktrq_group_table
   end
 
   assign groups_free = &free;
+  assign group_filled = filled;
 
   // head compare. a page has at most one group, and only in its own bank,
   // so the match needs no bank term.
@@ -152,7 +157,7 @@ module ktrq_group_table
   logic head_blocked;
   logic allocate;
 
-  assign head_blocked = held_valid[head_bank];
+  assign head_blocked = held_valid[head_bank] || head_yields;
   assign head_merge = head_valid && match_waiting && free_valid && !held_alloc;
   assign late_hit = head_valid && match_filled && late_hit_room;
   assign head_requeue = head_valid && !matched && head_blocked;
@@ -194,10 +199,12 @@ module ktrq_group_table
     answer_ppage = '0;
     answer_attr = '0;
     answer_fill_time = '0;
+    answer_over = 1'b0;
     for (int group = 0; group < GROUPS; group++) begin
       answer_ppage = answer_ppage | (group_ppage[group] & {PPAGE_W{answer_group[group]}});
       answer_attr = answer_attr | (group_attr[group] & {ATTR_W{answer_group[group]}});
       answer_fill_time = answer_fill_time | (group_fill_time[group] & {TIME_W{answer_group[group]}});
+      answer_over = answer_over | (group_over[group] & answer_group[group]);
     end
   end
 

@@ -15,6 +15,7 @@ module ktrq_miss_queue
   input  logic                   head_pop,
   input  logic                   head_hold,
   input  logic                   head_requeue,
+  output logic                   head_yields,
 
   output logic [BANKS-1:0]       held_valid,
   output miss_t [BANKS-1:0]      held,
@@ -28,10 +29,14 @@ module ktrq_miss_queue
   // head and a new miss) never share a parity and each parity needs one bus.
   localparam int RING = MISS_DEPTH - 1;
   localparam int POINTER_W = $clog2(RING);
+  localparam int TICKETS = 16;
+  localparam int TICKET_W = $clog2(TICKETS);
 
   typedef struct packed {
-    miss_t             miss;
-    logic [BANK_W-1:0] bank;
+    miss_t               miss;
+    logic [BANK_W-1:0]   bank;
+    logic                requeued;
+    logic [TICKET_W-1:0] ticket;
   } slot_t;
 
   slot_t                 incoming;
@@ -50,11 +55,12 @@ module ktrq_miss_queue
   logic                  ring_pop;
   logic [1:0]            ring_writes;
   slot_t                 first_write;
+  slot_t                 requeued_head;
   slot_t [1:0]           parity_bus;
   logic                  head_clock;
   logic                  ring_clock;
 
-  assign incoming = {miss, bank_of(miss.lookup.page)};
+  assign incoming = {miss, bank_of(miss.lookup.page), 1'b0, TICKET_W'(0)};
 
   // a requeued head with nothing behind it stays where it is
   assign ring_empty = ring_count == '0;
@@ -123,7 +129,18 @@ module ktrq_miss_queue
   end
 
   // ring writes, the requeued head ahead of the new miss
-  assign first_write = requeue_to_ring ? head_slot : incoming;
+  logic [BANKS-1:0]                ticket_room;
+  logic [BANKS-1:0][TICKET_W-1:0]  next_ticket;
+
+  always_comb begin
+    requeued_head = head_slot;
+    if (!head_slot.requeued) begin
+      requeued_head.requeued = ticket_room[head_slot.bank];
+      requeued_head.ticket = next_ticket[head_slot.bank];
+    end
+  end
+
+  assign first_write = requeue_to_ring ? requeued_head : incoming;
 
   always_comb begin
     if (write_pointer[0]) begin
@@ -162,6 +179,51 @@ module ktrq_miss_queue
 
   assign miss_queue_free = 5'(MISS_DEPTH) - 5'(ring_count) - 5'(head_valid);
   assign queue_empty = !head_valid;
+
+  // requeue tickets per bank
+  // A miss takes its bank's next ticket when it first goes back to the tail,
+  // and only the oldest live ticket may take the held slot or a free entry,
+  // because turning round the ring loses the order of the requeued misses.
+  // A miss without a ticket goes round too while its bank has live tickets.
+  logic [BANKS-1:0]               tickets_live;
+  logic [BANKS-1:0][TICKET_W-1:0] oldest_ticket;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_ticket
+    logic                head_here;
+    logic                marking;
+    logic                leaving;
+    logic                advance_oldest;
+    logic [TICKETS-1:0]  live;
+    logic [TICKET_W-1:0] next;
+    logic [TICKET_W-1:0] oldest;
+
+    assign head_here = head_slot.bank == BANK_W'(bank);
+    assign marking = head_here && requeue_to_ring && !head_slot.requeued && ticket_room[bank];
+    assign leaving = head_here && (head_pop || head_hold) && head_slot.requeued;
+
+    // Tickets left behind by misses that merged or hit late are stepped over
+    // one a cycle. A ticket is not given out while it could alias the oldest.
+    assign advance_oldest = (leaving && head_slot.ticket == oldest) || (!live[oldest] && oldest != next);
+    assign ticket_room[bank] = next + 1'b1 != oldest;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        live <= '0;
+        next <= '0;
+        oldest <= '0;
+      end else begin
+        live <= (live | (TICKETS'(marking) << next)) & ~(TICKETS'(leaving) << head_slot.ticket);
+        next <= next + TICKET_W'(marking);
+        oldest <= oldest + TICKET_W'(advance_oldest);
+      end
+    end
+
+    assign tickets_live[bank] = live != '0;
+    assign next_ticket[bank] = next;
+    assign oldest_ticket[bank] = oldest;
+  end
+
+  assign head_yields = head_slot.requeued ? head_slot.ticket != oldest_ticket[head_slot.bank] : tickets_live[head_slot.bank];
 
   // held slots, one per bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_held

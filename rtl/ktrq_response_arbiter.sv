@@ -14,6 +14,7 @@ module ktrq_response_arbiter
   input  logic              miss_rsp_valid,
   input  response_t         miss_rsp,
   input  logic [TIME_W-1:0] miss_rsp_fill_time,
+  input  logic              miss_rsp_over,
   output logic              miss_rsp_taken,
   output logic              miss_class_empty,
   input  logic              woken_over_limit,
@@ -97,8 +98,9 @@ module ktrq_response_arbiter
     end
   end
 
-  // an entry stays over the limit until it leaves, so a long stall on
-  // rsp_ready cannot wrap its age back under the limit.
+  // An entry stays over the limit until it leaves, and one written from a
+  // group already over the limit starts over it. Its age alone would wrap back
+  // under the limit after a long stall on rsp_ready.
   for (genvar slot = 0; slot < MISS_SLOTS; slot++) begin : g_miss_slot
     logic slot_clock;
     logic slot_write;
@@ -108,6 +110,7 @@ module ktrq_response_arbiter
     logic over;
     response_t entry;
     logic [TIME_W-1:0] fill_time;
+    logic written_over;
 
     assign slot_write = miss_rsp_valid && miss_write_slot == SLOT_W'(slot);
     assign slot_read = take_miss && miss_read_slot == SLOT_W'(slot);
@@ -126,6 +129,7 @@ module ktrq_response_arbiter
     always_ff @(posedge slot_clock) begin
       entry <= miss_rsp;
       fill_time <= miss_rsp_fill_time;
+      written_over <= miss_rsp_over;
     end
 
     always_ff @(posedge clk) begin
@@ -139,7 +143,7 @@ module ktrq_response_arbiter
     end
 
     assign miss_slot_valid[slot] = occupied;
-    assign miss_over[slot] = over;
+    assign miss_over[slot] = over | (occupied & written_over);
     assign miss_stored[slot] = entry;
   end
 

@@ -247,9 +247,11 @@ taken. ``rsp_ready`` may be 0 for any length of time; the block then stops
 accepting requests once its queues are full and loses nothing.
 
 Hits go first. Miss responses (``FILLED`` and ``FAULT`` of lookups that
-waited for a walk, and late hits) go first while any filled group, or any
-miss response already queued, is older than ``AGE_LIMIT`` cycles, counted
-from the edge that accepted the group's fill. So with ``rsp_ready`` at 1 and
+waited for a walk, and late hits) go first while any filled group with a
+request still to be drained, or any miss response already queued, is older
+than ``AGE_LIMIT`` cycles, counted from the edge that accepted the group's
+fill. A group or response found older than the limit stays so until it has
+left, even if ``AGE_LIMIT`` is raised meanwhile. So with ``rsp_ready`` at 1 and
 a hit offered every cycle, every response of a group of *N* requests that is
 the oldest filled group leaves within ``AGE_LIMIT`` + 2 *N* + 32 cycles of
 its fill.

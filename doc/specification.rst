@@ -136,8 +136,13 @@ tickets, because a written-back miss goes behind misses accepted after it.
 
 A miss that leaves by a merge or a late hit can leave a gap in the tickets,
 which the bank's oldest-ticket pointer steps over at one ticket a cycle. A
-ticket is not given out while it would equal the oldest live one, and the
-miss then goes round once more without a ticket.
+ticket is not given out while it would equal the oldest-ticket pointer, and
+the miss then goes round once more without a ticket. A younger miss that
+reaches the head after the pointer has moved on can take a ticket first, so
+the order holds only while a bank has fewer than sixteen tickets between its
+pointer and its next ticket. That takes fifteen or more misses of the bank
+that were written back and then merged while the oldest still waits. Each
+miss is still served within a bound.
 
 The plan had a miss whose bank's held slot is taken wait at the head of the
 queue. The pipeline
@@ -169,10 +174,12 @@ for a late hit whenever a miss is at the head of the miss queue, because the
 late-hit decision comes from the group-table compare of the same cycle.
 While the drain walks a list or a ready group waits for it, a late hit in turn
 is written only if it leaves a miss-class slot free, and otherwise waits at
-the head of the miss queue. The drain can then read in every cycle in which a
-late hit is written, so late hits that come as fast as the response port
-takes responses cannot keep a group from draining. With no group to drain, a
-late hit may take the last free slot.
+the head of the miss queue. Both decisions are taken on the count of the
+start of the cycle, so the drain can read in every cycle in which a late hit
+is written, and late hits that come as fast as the response port takes
+responses cannot keep a group from draining. With no group to drain, a late
+hit may take the last free slot. A waiting head is compared again in every
+cycle, so if its group is freed meanwhile it becomes a new miss.
 
 A drained group stays allocated and answers late hits until every
 lookup that read the TLB before its refill write has passed the group table.
@@ -209,9 +216,12 @@ Every response written into the miss class, drained or late hit, carries its
 group's flag, and a miss-class entry is over the limit from its write if the
 flag was set, or from the cycle after its own age exceeds the limit, until it
 is read. The miss class goes first while the oldest woken group's age is over
-the limit, or any group flag or miss-class entry is over it. A group other
-than the oldest woken one is therefore flagged at most ``GROUPS`` cycles
-after its age passes the limit.
+the limit, or the flag of a woken group or a miss-class entry is set. Fill
+times follow wake order, so the compare of the oldest woken group is exact
+until its age wraps, and by then the scan has set its flag, at most
+``GROUPS`` cycles after the age passed the limit. A drained group's flag only
+marks its late hits. A flag set under an earlier ``AGE_LIMIT`` is kept when
+the limit is raised.
 
 Reset, clear and invalidate
 ---------------------------

@@ -94,14 +94,15 @@ module ktrq_age_matrix
     if (reset) begin
       woken_over_limit <= 1'b0;
     end else begin
-      woken_over_limit <= (woken != '0 && age > TIME_W'(age_limit)) || group_over != '0;
+      woken_over_limit <= (woken != '0 && age > TIME_W'(age_limit)) || (group_over & woken) != '0;
     end
   end
 
   // over-limit flags
   // An age is TIME_W bits and wraps after a long stall on rsp_ready. Every
   // filled group is therefore compared in turn, one a cycle, and its flag is
-  // held until the group is freed.
+  // held until the group is freed. Only woken groups raise the priority; a
+  // drained group's flag goes with its late hits.
   localparam int SCAN_W = $clog2(GROUPS);
 
   logic [SCAN_W-1:0] scan_pointer;

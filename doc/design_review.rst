@@ -431,3 +431,116 @@ measurement and run.
        and 3 flavour swaps for hold, none to SLVT (``r23``: 35 cells, 48
        delay cells, 12 swaps), and changed one cell on one of the 500
        correlation paths; sign-off setup +68.6 ps at SS (``r23`` +24.7)
+
+A read of release 1.1 found three faults in the miss path and two in the
+flow and the release. The mended miss-path rules were then reviewed as the
+plan was, given only the requirements, the plan and the mended rules, and
+the review found four more (RV-15 to RV-18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV-10
+     - A full bank serves its misses out of order. With a new page of one
+       bank offered every cycle and the walker answering every walk in 6
+       cycles, the oldest miss was still unanswered after 3,953 cycles
+       while 1,075 later misses of its bank were answered. The held slot
+       went to whichever miss of the bank next reached the head of the
+       ring, and a miss written back goes behind misses accepted after it.
+     - high
+     - Per-bank tickets: a miss takes its bank's next ticket when first
+       written back, and only the oldest live ticket may take the held slot
+       or allocate (doc/specification.rst, Miss path). A per-bank mark
+       alone was not enough: the ring turns, so the marked miss at the head
+       when the slot frees is not the oldest.
+     - ``test=bank`` (full-bank stream at walker latency 6 and 18, every
+       wait within 276 and 348 cycles); the protocol model's order
+       assertion
+   * - RV-11
+     - A faulting group and every group filled after it wait without
+       bound. With a lookup of the faulting page every cycle and
+       ``rsp_ready`` at 1 in one cycle of two, late hits took every miss
+       slot that the drain left for them, the drain never read, and 31 of
+       44 requests of two groups were unanswered 5,000 cycles after the
+       fill.
+     - high
+     - While a group is drained or a filled group waits, a late hit is
+       written only if it leaves a miss-class slot free.
+     - ``test=fills`` (a faulting group of 40 and a group of 4 under late
+       hits, ``rsp_ready`` at 1 in one of two, two of three, 50% and 70% of
+       cycles); the protocol model's drain-wait assertion
+   * - RV-12
+     - A filled group's age wraps. After a stall of 65,600 cycles on
+       ``rsp_ready`` with ``AGE_LIMIT`` at 4095 and a hit offered every
+       cycle, 3 of a group's 12 responses left only about 4,030 cycles
+       later, behind the hits, because the 16-bit age had wrapped under
+       the limit.
+     - medium
+     - An over-limit flag per filled group, set by a scan of one group a
+       cycle and held until the group is freed, carried by every response
+       the group writes into the miss class. Only woken groups' flags raise
+       the priority.
+     - ``test=age`` (all 12 responses within 2 *N* + 32 cycles of the
+       stall's end)
+   * - RV-13
+     - The ECO put cells that are not on the clock-cell list into the
+       tree: run ``r25`` has five ``BUFx2`` port-skew buffers ahead of
+       leaf buffers of the miss queue.
+     - medium
+     - The port-skew step takes the smallest buffer of the clock-cell list
+       (``BUFx4``), and ``make check-cells`` walks the clock network from
+       ``clk_core`` and fails on any buffer or inverter off the list.
+     - ``make check-cells`` on every run; ``make check-cells-bad`` (a
+       ``BUFx2`` ahead of one clock pin, the check fails and names it)
+   * - RV-14
+     - Release 1.1's commit does not sign off as it stands. At c392b41,
+       ``runs/signoff.csv`` holds run ``r23``'s figures, so ``make
+       signoff`` there fails the record check, and the release tags named
+       in the README are not in the repository.
+     - medium
+     - A release is named by a commit that holds its own
+       ``runs/signoff.csv`` and whose ``make signoff`` gives SIGNOFF PASS,
+       never by a tag.
+     - the README's release table
+   * - RV-15
+     - Ticket refusal reorders a bank. A ticket is refused while it would
+       equal the oldest-ticket pointer. If fifteen ticketed misses of a bank
+       merge while its oldest miss waits, a refused older miss can be
+       passed by a younger one that reaches the head after the pointer has
+       moved and takes a ticket first.
+     - low
+     - None in this release. Each miss is still served within a bound, and
+       the case needs fifteen merges of written-back misses of one bank
+       while its oldest waits. The specification states the limit.
+     - listed as a known limit (doc/specification.rst, Miss path)
+   * - RV-16
+     - The drain's kept slot holds only if the drain and a late hit decide
+       on the same count. With a registered ``issue_room``, the late hit
+       would take one of two free slots each time and the drain would not
+       read.
+     - medium
+     - Both decisions are taken on the miss-class count at the start of the
+       cycle, as the specification now states.
+     - ``test=fills`` (fault under late hits)
+   * - RV-17
+     - A drained group's over-limit flag raised the priority of other
+       groups' responses over hits, though the specification counts a
+       group's age only until its last response has left.
+     - low
+     - Only woken groups' flags raise the priority; a drained group's flag
+       marks only its late hits.
+     - ``test=age``
+   * - RV-18
+     - Flags ignore a raised ``AGE_LIMIT``. A group flagged under a limit of
+       8 keeps its responses ahead of hits after the limit is raised to
+       4095.
+     - low
+     - None. The interface states that a group or response found over the
+       limit stays so until it has left.
+     - doc/interface.rst, Response port

@@ -680,6 +680,5 @@ no response or walk carries it. It stays, as the RTL is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 164cb5c (``rtl/`` unchanged since). After it, a
-change to the RTL needs a reason from a report, a review or a failing test,
-written in its commit.
+The RTL is frozen at commit 229bef8 (``rtl/`` unchanged since). After it, a change to the RTL needs a reason from a
+report, a review or a failing test, written in its commit.

@@ -19,7 +19,8 @@ Message model
    held slot per bank, the group table with states FREE, WAIT, WALK, READY,
    DRAIN and DONE, pending entries and their lists, the walk port with credits
    and ``walk_enable``, the walker's slots, the fill port, the refill queue,
-   the hit and miss classes, and one reset of the block at any point. A
+   the hit and miss classes, and one reset of the block at any point. Each
+   miss carries its ticket, and each bank its live tickets and next ticket. A
    message that the receiving state does not expect stops the check: a fill
    that matches no walking group, a walk without a free walker slot, a credit
    beyond the walker's slots, a response for a tag that is not outstanding.
@@ -27,17 +28,18 @@ Message model
 Pipeline model
    The decode stage (SRAM read sampled at its end), the read stage with the
    hit or miss decision and the refill-way choice, the result register that
-   every lookup passes before the hit class or the miss queue, the miss
-   queue, the held slots,
-   the group-table compare of one miss per cycle, the pending free map with its
-   next-free index, the payload and link words, the fill compare, the walk
-   register, the refill queue and TLB write, the drain with its read register,
-   the miss class, the hit class and the output register, and the write
-   and pass numbers with the recorded number and passed flag of each group.
-   ``req_ready`` is judged on the counts at the start of the cycle, as the
-   registered output is, and counts the three stages in flight. Every step reads the state at the start of the cycle and writes the
-   state after the edge, so a value written at an edge is seen one cycle later
-   and a read sampled at the same edge as a write returns the old word.
+   every lookup passes before the hit class or the miss queue, the miss queue
+   with the ticket of each miss and the live tickets and next ticket of each
+   bank, the held slots, the group-table compare of one miss per cycle, the pending free
+   map with its next-free index, the payload and link words, the fill compare,
+   the walk register, the refill queue and TLB write, the drain with its read
+   register, the miss class, the hit class and the output register, and the
+   write and pass numbers with the recorded number and passed flag of each
+   group. ``req_ready`` is judged on the counts at the start of the cycle, as
+   the registered output is, and counts the three stages in flight. Every step
+   reads the state at the start of the cycle and writes the state after the
+   edge, so a value written at an edge is seen one cycle later and a read
+   sampled at the same edge as a write returns the old word.
 
 Sizes
 -----
@@ -75,12 +77,26 @@ Sizes
    * - sequence numbers (write, pass, recorded)
      - none
      - 2 bits
+   * - tickets per bank
+     - 3
+     - 4
 
 Two pages in one bank are needed for the held slot, and four tags are needed
 for a lookup that read the TLB before a refill to reach the group table after
 that group has drained. With three tags the pipeline model cannot build that
 case and passes its safety checks even with the write number recorded at the
 refill write itself.
+
+Each bank has one ticket more than the miss queue has entries, as in the
+RTL (sixteen for fifteen entries). Every live ticket belongs to a miss in the
+queue, so a ticket is refused only when dead tickets, left by misses that
+merged or hit late, lie between the oldest-ticket pointer and the next ticket.
+The models keep each ticket as its distance from the bank's oldest-ticket
+pointer, so the pointer is always 0 and adds no states. The pipeline model
+steps the pointer over one dead ticket a cycle, as the RTL does. The message
+model steps over every dead ticket at once, because a step of its own
+doubles its states, and with two queue entries it cannot reach a refusal that
+reorders misses. Refusal is checked in the variants under Results.
 
 The 2-bit numbers are the narrowest that exceed the 3-entry miss queue, so
 the pass number wraps within a few misses. The model keeps each group's
@@ -108,11 +124,22 @@ Properties
    * - order
      - walks leave oldest allocation first, the drain takes the oldest woken
        group, and it reads a group's entries in append order (a wrong link
-       read reaches a free or foreign entry and fails the data check)
+       read reaches a free or foreign entry and fails the data check); a miss
+       that takes its bank's held slot or free entry passes no older miss of
+       that bank that waits for one with another page; every live ticket is
+       held by exactly one miss of its bank and lies below the next ticket
    * - deadlock
      - no reachable state without progress (rumur stuttering check), and from
        every reachable state a state with no request outstanding can be reached
-       (rumur ``liveness``)
+       (rumur ``liveness``); while the drain wants a read, no more responses
+       leave the miss class than it has slots before the drain issues one (in
+       the message model, takes an entry)
+
+The order check needs the age of each miss, which the queue order does not
+give once misses go round. Each miss therefore carries the number of older
+misses in the queue (``age``, checking only). It is set on entry and lowered
+when an older miss leaves, so the ages in a state are always 0 to n-1 and add
+few states.
 
 Cycle rules of the miss path
 ----------------------------
@@ -190,10 +217,23 @@ The plan left the following open. Each is the rule both models check.
    * - question
      - rule
    * - miss that needs a held slot that is taken
-     - It is requeued at the tail of the miss queue in its compare cycle
-       instead of waiting at the head. Waiting at the head deadlocks (see
-       below). The queue then takes up to two writes in a cycle, the requeued
-       miss first, and its occupancy does not change.
+     - A miss that matches no group of its bank is requeued at the tail of
+       the miss queue in its compare cycle when the bank's held slot is taken
+       or when it yields to a ticket. A miss with a ticket yields unless its
+       ticket is the bank's oldest, and a miss without one yields while its
+       bank has a live ticket. Otherwise it takes the held slot if the bank
+       is full, or allocates. Waiting at the head deadlocks (see below). The
+       first requeue gives the miss its bank's next ticket, except when
+       nothing is behind it (the miss then stays at the head) or when the
+       ticket would equal the oldest-ticket pointer. The ticket dies when the
+       miss leaves by the held slot, an allocation, a merge or a late hit.
+       The pointer moves in the same cycle when the oldest ticket dies, and
+       otherwise steps over one dead ticket a cycle. The queue takes up to
+       two writes in a cycle, the requeued miss first, and its occupancy does
+       not change. A count of requeued misses per bank is not enough, because
+       a younger requeued miss can reach the head first once the held slot
+       empties. The message model with four pages in bank 0 found this in
+       61,626 states.
    * - which lookups keep a DONE group
      - Every write into the miss queue, from the result register or a
        requeue, takes the next write number, and every miss leaving the
@@ -226,7 +266,11 @@ The plan left the following open. Each is the rule both models check.
        compare of the same cycle. The output pop of the cycle is not counted.
        Drained responses and late hits share one write port, so a late hit is
        written only in a cycle in which no drained response lands and a slot
-       is free. Otherwise it waits at the head of the miss queue.
+       is free. While the drain is walking a list or a group is READY, the
+       late hit must also leave one slot free, because a stream of late hits
+       that takes the last slot as fast as the port empties the class keeps
+       the drain from ever issuing. Otherwise it waits at the head of the
+       miss queue. With no group to drain it may take the last slot.
    * - drain start
      - A new group can start in the cycle the previous group's last response
        lands. With two READY groups the oldest woken goes first.
@@ -293,10 +337,46 @@ in 126 s with 1,104,628 states, and at four tags it was still exploring at
 300 s with over 11 million states. The passed flag rule is checked at four
 tags with wrap, since the 2-bit numbers wrap every four misses.
 
-The table gives the ``make model`` run of commit 1bc218f (rumur 2025.02.02,
-two threads on cores 0 and 1). Both models report no error, deadlock or
-liveness failure. The times are those printed by each verifier, and the whole
-target took 4 min 16 s with the two rumur and gcc builds.
+The drain check fails with the earlier late-hit rule, under which a late hit
+could take the last slot while a group waited to be drained. The message model
+then fails in 955 states, with a late hit and its response twice in a row
+while a READY group waits. The pipeline model fails only at five tags (37,659
+states, 2 s). At four tags every tag is needed to keep the miss class and the
+output register full while another lookup waits at the head, so the drain
+always finds a cycle with room. With the present rule and five tags the
+pipeline model explored about 3.6 million states in 280 s without an error and
+was stopped there.
+
+The order check cannot fail at the size of the models. With one entry and two
+pages in bank 0, every miss that waits for that bank has the held miss's page
+and merges into its group once the held miss allocates. It is run on variants
+of the message model with four tags and four pages, all in bank 0, built from
+the model by its constants and ``bank_of`` alone. At that size it fails with a
+count of requeued misses per bank in place of the tickets (Decisions). With
+tickets the variant ran past 300 s (7.2 million states without an error). With
+the reset and one TLB way taken out, it finds no error, deadlock or liveness
+failure in 5,079,068 states, but its liveness proof does not end within
+300 s, so the liveness property was dropped for the run recorded here (207 s).
+
+At the sizes of this commit no ticket is ever refused, because both models
+with a stop at the first refusal explore their whole state space. A ticket is
+refused within about 1,200 states in both models once they have two tickets
+per bank. The pipeline model with two tickets passes all its
+checks (807,468 states, 117 s), since it has only two pages in bank 0. The
+message model with two tickets, a three-entry miss queue, four pages in
+bank 0, no reset and one TLB way fails the order check in 19,956 states. The
+group of page 2 is DONE, the miss of tag 1 for page 1 is held, and the miss of
+tag 2 for page 1 holds the bank's only ticket. The miss of tag 3 for page 0,
+accepted before the miss of tag 0 for page 3, is refused a ticket and goes
+round behind it. The held miss then allocates, the tag 2 miss merges into its
+group and its ticket dies, and the tag 0 miss, which now finds no live ticket,
+takes the held slot ahead of the older page 0 miss. The RTL has this weakness
+once sixteen tickets span a bank's pointer, as the specification states.
+
+The table gives the ``make model`` run of the models of this commit (rumur
+2025.02.02, two threads on cores 13 and 14). Both models report no error,
+deadlock or liveness failure. The times are those printed by each verifier, and
+the whole target took 4 min 42 s with the two rumur and gcc builds.
 
 .. list-table::
    :header-rows: 1
@@ -307,21 +387,15 @@ target took 4 min 16 s with the two rumur and gcc builds.
      - time
      - result
    * - message model
-     - 1,624,759
-     - 9,332,867
-     - 109 s
+     - 2,288,180
+     - 13,264,767
+     - 150 s
      - no error found
    * - pipeline model
-     - 755,928
-     - 6,673,368
-     - 124 s
+     - 808,358
+     - 7,057,892
+     - 122 s
      - no error found
-
-``make model`` was run again at commit 7a86588, whose model files are those
-of 1bc218f, on the machine of run r23 with rumur 2025.02.02 from Debian, on
-cores 0 and 1 while a flow ran on 12 threads. Both models again report no
-error found, with the same states and rules fired as the table (message
-model in 103 s, pipeline model in 109 s, the whole target 3 min 47 s).
 
 Not modelled
 ------------
@@ -334,9 +408,12 @@ The models leave out the following, each covered by the testbench instead.
   its walks, which assumes the walker sees ``walk_enable`` low within the
   256-cycle clear. The stop and sweep described under Results were left out
   of the pipeline model because they multiply its states about fifteen times.
-* The age limit. The pipeline model gives hits strict priority and the
-  message model lets either class go first, so the bound on a miss
-  response's wait is not checked.
+* The age matrix and the age limit. Neither model carries fill times or
+  over-limit flags (the ``age`` of a miss only orders the miss queue). The
+  pipeline model gives hits strict priority and the message model lets either class go
+  first, so the bound on a miss response's wait and the over-limit state that
+  a group and its responses keep until its last response has left are not
+  checked.
 * Faulting fills (DR-17). Their refill is taken from the refill queue
   without a write, leaves the TLB port to the lookup, and the group records
   the write number one edge later in the same way as after a write. A

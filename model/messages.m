@@ -9,6 +9,7 @@ const
   HIT_DEPTH: 1;
   MISS_CLASS: 1;
   REFILL_DEPTH: 2;
+  TICKETS: 3;
 
 type
   page_t: 0..PAGES-1;
@@ -20,6 +21,8 @@ type
   version_t: 0..1;
   credit_t: 0..15;
   count_t: 0..PENDING;
+  ticket_t: 0..TICKETS-1;
+  age_t: 0..MISS_DEPTH-1;
   group_state_t: enum { FREE, WAIT, WALK, READY, DRAIN, DONE };
 
   request_t: record
@@ -38,6 +41,17 @@ type
     tag: tag_t;
     way: way_t;
     stale: array [group_t] of boolean;
+    ticketed: boolean;
+    ticket: ticket_t;
+    -- checking only: the number of older misses in the queue
+    age: age_t;
+  end;
+
+  -- ticket numbers count from the bank's oldest-ticket pointer, which is
+  -- therefore always 0
+  ticket_bank_t: record
+    live: array [ticket_t] of boolean;
+    next: ticket_t;
   end;
 
   held_t: record
@@ -101,6 +115,7 @@ var
   round_robin: way_t;
   miss_queue: array [0..MISS_DEPTH-1] of miss_t;
   miss_count: 0..MISS_DEPTH;
+  tickets: array [group_t] of ticket_bank_t;
   held: array [group_t] of held_t;
   groups: array [group_t] of group_entry_t;
   newest_group: group_t;
@@ -124,6 +139,9 @@ var
   walker_version: array [page_t] of version_t;
   fill_port: fill_t;
   latest: array [page_t] of version_t;
+  -- checking only: miss responses sent while a group waits to be drained and
+  -- the drain takes no entry
+  drain_wait: 0..MISS_CLASS;
 
 function bank_of(page: page_t): group_t;
 begin
@@ -191,6 +209,70 @@ begin
   return true;
 end;
 
+function tickets_consistent(): boolean;
+var holders: 0..MISS_DEPTH; ages: 0..MISS_DEPTH;
+begin
+  for b: group_t do
+    for t: ticket_t do
+      holders := 0;
+      for i: 0..MISS_DEPTH-1 do
+        if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
+          if miss_queue[i].ticket = t then
+            holders := holders + 1;
+          endif;
+        endif;
+      end;
+      if holders != (tickets[b].live[t] ? 1 : 0) | (tickets[b].live[t] & t >= tickets[b].next) then
+        return false;
+      endif;
+    end;
+  end;
+  for a: age_t do
+    ages := 0;
+    for i: 0..MISS_DEPTH-1 do
+      if i < miss_count & miss_queue[i].age = a then
+        ages := ages + 1;
+      endif;
+    end;
+    if ages != (a < miss_count ? 1 : 0) then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
+function yields(m: miss_t): boolean;
+begin
+  if m.ticketed then
+    return m.ticket != 0;
+  endif;
+  return exists t: ticket_t do tickets[bank_of(m.page)].live[t] end;
+end;
+
+-- the head must not take its bank's held slot or free entry past an older
+-- miss of that bank that still needs one for another page
+function passes_older(): boolean;
+var b: group_t;
+begin
+  b := bank_of(miss_queue[0].page);
+  for i: 1..MISS_DEPTH-1 do
+    if i < miss_count then
+      alias m: miss_queue[i] do
+        if bank_of(m.page) = b & m.age < miss_queue[0].age & m.page != miss_queue[0].page
+           & (groups[b].state = FREE | groups[b].page != m.page) then
+          return true;
+        endif;
+      end;
+    endif;
+  end;
+  return false;
+end;
+
+function drain_wanted(): boolean;
+begin
+  return exists g: group_t do groups[g].state = READY | groups[g].state = DRAIN end;
+end;
+
 -- pending buffer
 
 procedure free_entry(e: entry_t);
@@ -241,6 +323,45 @@ begin
   miss_count := miss_count - 1;
 end;
 
+procedure step_oldest(b: group_t);
+begin
+  for t: 0..TICKETS-2 do
+    tickets[b].live[t] := tickets[b].live[t+1];
+  end;
+  tickets[b].live[TICKETS-1] := false;
+  tickets[b].next := tickets[b].next - 1;
+  for i: 0..MISS_DEPTH-1 do
+    if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
+      assert miss_queue[i].ticket > 0 "oldest-ticket pointer passes a live ticket";
+      miss_queue[i].ticket := miss_queue[i].ticket - 1;
+    endif;
+  end;
+end;
+
+-- the head leaves the queue and its ticket dies. The oldest-ticket pointer
+-- steps over every dead ticket at once here, because a step taken later as a
+-- rule of its own roughly doubles the states.
+procedure leave_miss();
+var b: group_t; age: age_t;
+begin
+  b := bank_of(miss_queue[0].page);
+  age := miss_queue[0].age;
+  if miss_queue[0].ticketed then
+    tickets[b].live[miss_queue[0].ticket] := false;
+  endif;
+  pop_miss();
+  for i: 0..MISS_DEPTH-1 do
+    if i < miss_count & miss_queue[i].age > age then
+      miss_queue[i].age := miss_queue[i].age - 1;
+    endif;
+  end;
+  for t: ticket_t do
+    if tickets[b].next > 0 & !tickets[b].live[0] then
+      step_oldest(b);
+    endif;
+  end;
+end;
+
 procedure push_miss_class(tag: tag_t; page: page_t; version: version_t);
 begin
   assert version = latest[page] "miss response does not carry its page's latest fill";
@@ -279,6 +400,10 @@ begin
   end;
   miss_count := 0;
   for g: group_t do
+    for t: ticket_t do
+      tickets[g].live[t] := false;
+    end;
+    tickets[g].next := 0;
     held[g].valid := false;
     undefine held[g].page;
     undefine held[g].tag;
@@ -299,6 +424,7 @@ begin
     undefine miss_class[i];
   end;
   miss_class_count := 0;
+  drain_wait := 0;
   for i: 0..REFILL_DEPTH-1 do
     undefine refill_queue[i];
   end;
@@ -368,6 +494,9 @@ ruleset t: tag_t; p: page_t do
       for g: group_t do
         miss_queue[miss_count].stale[g] := false;
       end;
+      miss_queue[miss_count].ticketed := false;
+      undefine miss_queue[miss_count].ticket;
+      miss_queue[miss_count].age := miss_count;
       miss_count := miss_count + 1;
     endif;
   end;
@@ -406,22 +535,24 @@ ruleset e: entry_t do
       b := bank_of(m.page);
       if (groups[b].state = WAIT | groups[b].state = WALK) & groups[b].page = m.page then
         append(b, e, m.tag, m.page);
-        pop_miss();
-      elsif groups[b].state = FREE & !held[b].valid then
+        leave_miss();
+      elsif groups[b].state = FREE & !held[b].valid & !yields(m) then
         assert !tlb_holds(m.page) "allocation for a page the TLB holds";
+        assert !passes_older() "free entry taken past an older miss";
         groups[b].state := WAIT;
         groups[b].page := m.page;
         groups[b].way := m.way;
         newest_group := b;
         append(b, e, m.tag, m.page);
-        pop_miss();
+        leave_miss();
       endif;
     end;
   end;
 end;
 
+-- while a group waits to be drained a late hit leaves a slot for the drain
 rule "late hit"
-  miss_count > 0 & miss_class_count < MISS_CLASS
+  miss_count > 0 & miss_class_count + (drain_wanted() ? 1 : 0) < MISS_CLASS
   & (groups[bank_of(miss_queue[0].page)].state = READY
      | groups[bank_of(miss_queue[0].page)].state = DRAIN
      | groups[bank_of(miss_queue[0].page)].state = DONE)
@@ -431,38 +562,51 @@ begin
   alias g: groups[bank_of(miss_queue[0].page)] do
     push_miss_class(miss_queue[0].tag, g.page, g.version);
   end;
-  pop_miss();
+  leave_miss();
 end;
 
 rule "hold miss"
   miss_count > 0 & !held[bank_of(miss_queue[0].page)].valid
   & groups[bank_of(miss_queue[0].page)].state != FREE
   & groups[bank_of(miss_queue[0].page)].page != miss_queue[0].page
+  & !yields(miss_queue[0])
 ==>
 var b: group_t;
 begin
+  assert !passes_older() "held slot taken past an older miss";
   b := bank_of(miss_queue[0].page);
   held[b].valid := true;
   held[b].page := miss_queue[0].page;
   held[b].tag := miss_queue[0].tag;
   held[b].way := miss_queue[0].way;
-  pop_miss();
+  leave_miss();
 end;
 
 -- a miss that needs the held slot while it is taken goes back to the tail
 -- and counts as a fresh lookup, because waiting at the head would keep every
--- DONE group of the bank from being freed
+-- DONE group of the bank from being freed. A miss goes round as well while a
+-- miss of its bank holds an older ticket, so the oldest blocked miss is the
+-- one that finds the held slot empty. A lone miss stays at the head and
+-- takes no ticket.
 rule "requeue miss"
-  miss_count > 0 & held[bank_of(miss_queue[0].page)].valid
+  miss_count > 0
+  & (held[bank_of(miss_queue[0].page)].valid | yields(miss_queue[0]))
   & !(groups[bank_of(miss_queue[0].page)].state != FREE
       & groups[bank_of(miss_queue[0].page)].page = miss_queue[0].page)
 ==>
-var m: miss_t;
+var m: miss_t; b: group_t;
 begin
   m := miss_queue[0];
+  b := bank_of(m.page);
   for g: group_t do
     m.stale[g] := false;
   end;
+  if !m.ticketed & miss_count > 1 & tickets[b].next < TICKETS-1 then
+    m.ticketed := true;
+    m.ticket := tickets[b].next;
+    tickets[b].live[tickets[b].next] := true;
+    tickets[b].next := tickets[b].next + 1;
+  endif;
   pop_miss();
   miss_queue[miss_count] := m;
   miss_count := miss_count + 1;
@@ -638,6 +782,7 @@ ruleset g: group_t do
   ==>
   var e: entry_t;
   begin
+    drain_wait := 0;
     e := drain_pointer;
     assert pending[e].used "drain reads a free entry";
     assert pending[e].page = groups[g].page "drain reads another group's entry";
@@ -686,6 +831,13 @@ rule "send miss response"
   miss_class_count > 0
 ==>
 begin
+  if !drain_wanted() then
+    drain_wait := 0;
+  elsif drain_wait = MISS_CLASS then
+    error "miss responses hold off the drain";
+  else
+    drain_wait := drain_wait + 1;
+  endif;
   deliver(miss_class[0]);
   for i: 0..MISS_CLASS-1 do
     if i < MISS_CLASS-1 then
@@ -734,6 +886,9 @@ invariant "no walk for a page the TLB holds"
 
 invariant "every used entry on exactly one list"
   lists_consistent();
+
+invariant "every live ticket held by one miss of its bank, ages distinct"
+  tickets_consistent();
 
 invariant "credits and walks within the walker's slots"
   walk_enable & walker_sees_enable ->

@@ -11,6 +11,7 @@ const
   REFILL_DEPTH: 2;
   VERSIONS: 2;
   SEQ: 4;
+  TICKETS: 4;
 
 type
   page_t: 0..PAGES-1;
@@ -21,6 +22,8 @@ type
   version_t: 0..VERSIONS-1;
   distance_t: 0..SEQ-1;
   count_t: 0..PENDING;
+  ticket_t: 0..TICKETS-1;
+  age_t: 0..MISS_DEPTH-1;
   group_state_t: enum { FREE, WAIT, WALK, READY, DRAIN, DONE };
 
   stage_t: record
@@ -42,6 +45,17 @@ type
     page: page_t;
     tag: tag_t;
     way: way_t;
+    ticketed: boolean;
+    ticket: ticket_t;
+    -- checking only: the number of older misses in the queue
+    age: age_t;
+  end;
+
+  -- ticket numbers count from the bank's oldest-ticket pointer, which is
+  -- therefore always 0
+  ticket_bank_t: record
+    live: array [ticket_t] of boolean;
+    next: ticket_t;
   end;
 
   held_t: record
@@ -103,6 +117,7 @@ var
   round_robin: way_t;
   miss_queue: array [0..MISS_DEPTH-1] of miss_t;
   miss_count: 0..MISS_DEPTH;
+  tickets: array [group_t] of ticket_bank_t;
   held: array [group_t] of held_t;
   groups: array [group_t] of group_entry_t;
   newest_group: group_t;
@@ -127,6 +142,9 @@ var
   walker_page: page_t;
   walker_version: array [page_t] of version_t;
   latest: array [page_t] of version_t;
+  -- checking only: miss-class responses sent while the drain wants a read and
+  -- issues none
+  drain_wait: 0..MISS_CLASS;
 
 function bank_of(page: page_t): group_t;
 begin
@@ -185,11 +203,88 @@ begin
   return true;
 end;
 
+function tickets_consistent(): boolean;
+var holders: 0..MISS_DEPTH; ages: 0..MISS_DEPTH;
+begin
+  for b: group_t do
+    for t: ticket_t do
+      holders := 0;
+      for i: 0..MISS_DEPTH-1 do
+        if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
+          if miss_queue[i].ticket = t then
+            holders := holders + 1;
+          endif;
+        endif;
+      end;
+      if holders != (tickets[b].live[t] ? 1 : 0) | (tickets[b].live[t] & t >= tickets[b].next) then
+        return false;
+      endif;
+    end;
+  end;
+  for a: age_t do
+    ages := 0;
+    for i: 0..MISS_DEPTH-1 do
+      if i < miss_count & miss_queue[i].age = a then
+        ages := ages + 1;
+      endif;
+    end;
+    if ages != (a < miss_count ? 1 : 0) then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
+function yields(m: miss_t; bank: ticket_bank_t): boolean;
+begin
+  if m.ticketed then
+    return m.ticket != 0;
+  endif;
+  return exists t: ticket_t do bank.live[t] end;
+end;
+
+-- a miss that takes its bank's held slot or free entry must not pass an older
+-- miss of that bank that still needs one for another page
+function passes_older(taker: miss_t; group: group_entry_t): boolean;
+var b: group_t;
+begin
+  b := bank_of(taker.page);
+  for i: 1..MISS_DEPTH-1 do
+    if i < miss_count then
+      alias m: miss_queue[i] do
+        if bank_of(m.page) = b & m.age < taker.age & m.page != taker.page
+           & (group.state = FREE | group.page != m.page) then
+          return true;
+        endif;
+      end;
+    endif;
+  end;
+  return false;
+end;
+
+procedure step_oldest(b: group_t);
+begin
+  for t: 0..TICKETS-2 do
+    tickets[b].live[t] := tickets[b].live[t+1];
+  end;
+  tickets[b].live[TICKETS-1] := false;
+  tickets[b].next := tickets[b].next - 1;
+  for i: 0..MISS_DEPTH-1 do
+    if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
+      assert miss_queue[i].ticket > 0 "oldest-ticket pointer passes a live ticket";
+      miss_queue[i].ticket := miss_queue[i].ticket - 1;
+    endif;
+  end;
+end;
+
 procedure clear_miss(var m: miss_t);
 begin
   undefine m.page;
   undefine m.tag;
   undefine m.way;
+  undefine m.ticketed;
+  undefine m.ticket;
+  undefine m.age;
 end;
 
 procedure deliver(r: response_t);
@@ -222,6 +317,11 @@ var
   o_walker_busy: boolean;
   o_walker_page: page_t;
   o_credits: 0..SLOTS;
+  o_tickets: array [group_t] of ticket_bank_t;
+  leaving_oldest: boolean;
+  keep_slot: boolean;
+  wanted: boolean;
+  miss_popped: boolean;
   head: miss_t;
   requeue: boolean;
   pops: 0..1;
@@ -256,6 +356,9 @@ begin
     o_walker_page := walker_page;
   endif;
   o_credits := credits;
+  o_tickets := tickets;
+  leaving_oldest := false;
+  miss_popped := false;
   undefine head;
   requeue := false;
   pops := 0;
@@ -286,6 +389,7 @@ begin
       end;
       undefine miss_class[MISS_CLASS-1];
       miss_class_count := miss_class_count - 1;
+      miss_popped := true;
     endif;
   endif;
 
@@ -337,24 +441,35 @@ begin
           pops := 1;
         endif;
       -- the miss class has one write port, so a late hit waits at the head
-      -- while a drained response lands, even with a slot to spare
-      elsif !o_drain_read.valid & o_miss_class_count < MISS_CLASS then
+      -- while a drained response lands, even with a slot to spare. While the
+      -- drain has a list to walk, the late hit also leaves one slot free, or
+      -- a stream of late hits could hold off every drain read.
+      else
+        keep_slot := o_drain_active | exists h: group_t do o_groups[h].state = READY end;
+        if !o_drain_read.valid & o_miss_class_count + (keep_slot ? 1 : 0) < MISS_CLASS then
         assert o_groups[b].version = latest[head.page] "late hit returns an old translation";
         miss_class[miss_class_count].tag := head.tag;
         miss_class[miss_class_count].page := head.page;
         miss_class[miss_class_count].version := o_groups[b].version;
-        miss_class_count := miss_class_count + 1;
-        pops := 1;
+          miss_class_count := miss_class_count + 1;
+          pops := 1;
+        endif;
       endif;
-    elsif o_held[b].valid then
+    -- only the holder of the oldest live ticket may go on
+    elsif o_held[b].valid | yields(head, o_tickets[b]) then
       requeue := true;
       pops := 1;
     elsif o_groups[b].state != FREE then
+      assert !passes_older(head, o_groups[b]) "held slot taken past an older miss";
       held[b].valid := true;
       held[b].miss := head;
+      undefine held[b].miss.ticketed;
+      undefine held[b].miss.ticket;
+      undefine held[b].miss.age;
       pops := 1;
     elsif have_free & !allocated then
       assert !tlb_holds(head.page) "allocation for a page the TLB holds";
+      assert !passes_older(head, o_groups[b]) "free entry taken past an older miss";
       allocated := true;
       groups[b].state := WAIT;
       groups[b].page := head.page;
@@ -383,9 +498,28 @@ begin
       endif;
     end;
   endif;
+
+  -- the first requeue takes the bank's next ticket, unless the head stays
+  -- because nothing is behind it; a head leaving by pop or hold frees its own
   if requeue then
+    if !head.ticketed & o_miss_count > 1 & o_tickets[b].next < TICKETS-1 then
+      head.ticketed := true;
+      head.ticket := o_tickets[b].next;
+      tickets[b].live[o_tickets[b].next] := true;
+      tickets[b].next := o_tickets[b].next + 1;
+    endif;
     miss_queue[miss_count] := head;
     miss_count := miss_count + 1;
+  elsif pops = 1 then
+    if head.ticketed then
+      tickets[b].live[head.ticket] := false;
+      leaving_oldest := head.ticket = 0;
+    endif;
+    for i: 0..MISS_DEPTH-1 do
+      if i < miss_count & miss_queue[i].age > head.age then
+        miss_queue[i].age := miss_queue[i].age - 1;
+      endif;
+    end;
   endif;
 
   -- result register: hit to the hit class, miss to the miss queue behind a requeue
@@ -400,10 +534,21 @@ begin
       miss_queue[miss_count].page := stage_s.page;
       miss_queue[miss_count].tag := stage_s.tag;
       miss_queue[miss_count].way := stage_s.way;
+      miss_queue[miss_count].ticketed := false;
+      undefine miss_queue[miss_count].ticket;
+      miss_queue[miss_count].age := miss_count;
       miss_count := miss_count + 1;
     endif;
   endif;
   stage_s := stage_r;
+
+  -- oldest-ticket pointer: past the oldest ticket as it leaves, else over one
+  -- dead ticket a cycle
+  for h: group_t do
+    if (leaving_oldest & h = b) | (!o_tickets[h].live[0] & o_tickets[h].next != 0) then
+      step_oldest(h);
+    endif;
+  end;
 
   -- record the write number one edge after the refill, once every lookup that
   -- read before the write has left the result register
@@ -619,6 +764,17 @@ begin
     undefine drain_next;
   endif;
 
+  -- drain held off by miss responses
+  wanted := (o_drain_active & o_drain_left > 0) | (idle & o_groups[g].state = READY);
+  if drain_read.valid | !wanted then
+    drain_wait := 0;
+  elsif miss_popped then
+    if drain_wait = MISS_CLASS then
+      error "miss responses hold off the drain";
+    endif;
+    drain_wait := drain_wait + 1;
+  endif;
+
   -- passed flag, then free a DONE group whose flag is set
   for h: group_t do
     if o_groups[h].recorded & !o_groups[h].passed & o_groups[h].distance = 0 then
@@ -661,6 +817,10 @@ startstate
   end;
   miss_count := 0;
   for g: group_t do
+    for t: ticket_t do
+      tickets[g].live[t] := false;
+    end;
+    tickets[g].next := 0;
     held[g].valid := false;
     clear_miss(held[g].miss);
     undefine groups[g];
@@ -705,6 +865,7 @@ startstate
     walker_version[p] := 0;
     latest[p] := 0;
   end;
+  drain_wait := 0;
 end;
 
 ruleset t: tag_t; p: page_t; fill: boolean; rsp_ready: boolean do
@@ -744,6 +905,9 @@ invariant "no walk for a page the TLB holds"
 
 invariant "every used entry on exactly one list"
   lists_consistent();
+
+invariant "every live ticket held by one miss of its bank, ages distinct"
+  tickets_consistent();
 
 invariant "walks within the walker's slots"
   credits + (walker_busy ? 1 : 0) = SLOTS;

@@ -648,9 +648,11 @@ Mutants
 -------
 
 The sign-off command's mutants check draws 30 mutants of the frozen RTL, 20
-of them in control logic. With the capacity check of the bank run (the block
-takes 271 lookups while the walker holds every walk), 27 and 20 are caught
-(``make mutants`` after run r13).
+of them in control logic. 27 and 20 are caught (``make mutants`` at the RTL
+freeze). The capacity check of the bank run (the block takes 271 lookups
+while the walker holds every walk) and the full miss class of the fills run
+(a late hit offered while 9 responses wait with ``rsp_ready`` at 0 and no
+group to drain) each catch mutants that no other check sees.
 The two free-map mutants of the pending buffer (``first_found``) were caught
 only by that check, since each leaves one pair of entries unused and the
 responses correct. The three that survive change nothing that the ports show

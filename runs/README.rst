@@ -376,6 +376,17 @@ and fill.
        passes, 0 of 500 paths beyond 5%
      - 49,875
      - 7,632 of cells (sign-off), die 30,158
+   * - r26
+     - 229bef8 (the mended miss path), clean checkout, 12 threads
+     - ``make signoff SIGNOFF_RECORD=--record`` (runs/r26.rst)
+     - +25.8 (sign-off, SS)
+     - 0
+     - -52.5 (sign-off, SS; fill port)
+     - none
+     - 10 router violations at the notch's inner corner; SIGNOFF FAIL
+       (routing, lvs, slack); cells and route correlation (3 of 500) fail
+     - 51,943
+     - 7,912 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`.

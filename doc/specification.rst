@@ -396,17 +396,6 @@ repair, working on estimated wires, leave short:
   into groups of 25 um along its loads' long side, each group but the
   driver's own behind a BUFx6f.
 
-A last stage after the ECO (``flow/route_repair.tcl``) mends what the ECO
-does not see. The tree builder hangs dummy loads of any inverter on its
-leaves to balance them, and each one off the clock-cell list takes the
-list's cell of its kind and drive, or the nearest larger one. The
-constraints are read again on the routed tree, whose mean arrival the ECO's
-port-skew buffers have moved, and hold is repaired on the block's own
-extraction to 12 ps. Cells within 1.5 um of a violation that the last route
-left move out of its way, since the routes leave their violations where
-cells crowd the notch's inner corner. Any change routes the whole block
-again, as in the ECO.
-
 Timing correlation
 ------------------
 

@@ -131,10 +131,6 @@ export ECO_SLEW_LIMIT_PS = 288
 export ECO_SLEW_SPAN_UM = 25
 export ECO_SLEW_CELL = BUFx6f_ASAP7_75t_L
 
-# Route repair (flow/route_repair.tcl): cells within 1.5 um of a violation that the last route
-# left move out before the block is routed again.
-export REPAIR_CLEARANCE_UM = 1.5
-
 # After the tree, leaf clock buffers that stand more than 10 um from the centroid of their sinks
 # move there (flow/clock_relocate.tcl, from flow/post_cts.tcl); their drivers stay. On run r9's
 # tree, with placement parasitics, that took the clock pins over 60 ps of slew at the slow

@@ -45,17 +45,9 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/fl
 	test -s $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
-# Violations that the routes leave are cleared by moving the cells around them and routing
-# again (flow/route_repair.tcl); its result replaces 5_route.odb in turn.
-$(FLOW_RESULTS)/5_5_repair.odb: $(FLOW_RESULTS)/5_4_eco.odb $(PROJECT_ROOT)/flow/route_repair.tcl
-	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair run
-	test -s $@
-	cp $@ $(FLOW_RESULTS)/5_route.odb
-
 .PHONY: eco
 eco: route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_4_eco.odb
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_5_repair.odb
 
 final: eco
 	$(ORFS) finish

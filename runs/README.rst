@@ -387,6 +387,17 @@ and fill.
        (routing, lvs, slack); cells and route correlation (3 of 500) fail
      - 51,943
      - 7,912 of cells (sign-off), die 30,158
+   * - r27
+     - a426e01 on r26's build folder, 12 threads
+     - ``make signoff`` with a route repair stage after the ECO, then taken
+       out (runs/r27.rst)
+     - -689.7 (sign-off, SS)
+     - -2,064 ns (5,670 endpoints)
+     - -175.7 (sign-off, SS)
+     - congestion warning in the incremental global route
+     - 0 router violations; SIGNOFF FAIL (slack, clocks, electrical)
+     - not read
+     - not read
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`.

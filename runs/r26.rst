@@ -58,14 +58,15 @@ Route correlation::
 The stage margins passed: floorplan 357.3 ps against 470, placement -62.0
 against 150, tree 31.5 against 60, global route 51.7 against 80.
 
-Fix
----
+Fix tried
+---------
 
-A stage after the ECO (``flow/route_repair.tcl``, run r27) swaps every clock
-cell off the list to the list's cell of its kind, reads the constraints again
-on the routed tree with its extraction and repairs hold, moves the cells
-within 1.5 um of each router violation out of the way, and routes the block
-again. The three correlation paths were not worked on.
+Run r27 added a stage after the ECO (``flow/route_repair.tcl`` at commit
+a426e01) that swapped the dummy loads to the list, repaired hold on the
+constraints read again, moved the cells near the violations and routed the
+block again. It cleared the router violations and made the timing far worse
+(runs/r27.rst), so the stage was taken out again. None of the four faults
+above is mended in the flow of this commit.
 
 Stages
 ------

@@ -37,8 +37,8 @@ queue added about 2,000 cells to synthesis.
 The 348 clock cells are the tree builder's dummy loads (``clkload*``):
 INVx2, INVx3 and CKINVDC inverters of every flavour hung on leaves to
 balance them. The clock-cell list has none of these, and
-``make check-cells`` now walks the whole clock network. Run r25 had them
-too, unchecked.
+``make check-cells`` now walks the whole clock network. Run r25's tree was
+built by the same step and was not checked for them.
 
 Hold at the fill port: sign-off counts the input budget from the mean clock
 arrival of the finished tree (``u_response_arbiter.g_miss_slot[4].entry[52]``

@@ -7,69 +7,53 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r25, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r25/layout.png)
+![layout of run r26 after its ECO, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r26/layout.png)
 
-The block is signed off: run r25, the run of record and the run of release
-1.1, is `make signoff SIGNOFF_RECORD=--record` on a clean checkout of commit
-c392b41 at the pinned 12 threads. The sign-off command gives SIGNOFF PASS
-(28 checks passed, the die-area goal included), with setup +68.6 ps at SS
-and hold +7.9 ps at FF, and every own check passes on the same database:
-scan shift, four-state, cells, floorplan, route correlation (0 of the 500
-worst global-route paths beyond 5%, worst +4.12%) and the stage margins.
-[runs/r25.rst](runs/r25.rst) has the run. The RTL is frozen at commit
-164cb5c.
+The block on main is not signed off. Its RTL, frozen at commit 229bef8,
+serves the misses of a full group-table bank oldest first through per-bank
+tickets, keeps a miss-class slot for the drain while late hits arrive, and
+holds a group's over-limit state past the 16-bit age wrap. The ECO takes its
+port-skew buffers from the clock-cell list. Run r26 is `make signoff
+SIGNOFF_RECORD=--record` on a clean checkout of 229bef8 at the pinned 12
+threads, and the sign-off command gives SIGNOFF FAIL: ten router violations
+and five shorts at the notch's inner corner, and hold at the fill port
+(-52.5 ps at SS). Of the project's checks, cells fails on 348 clock cells off
+the clock-cell list and route correlation on 3 of 500 paths. Setup is
++25.8 ps at SS, and the bench, coverage, mutants, gate-level simulation,
+equivalence, DRC, IR drop and the rest pass. [runs/r26.rst](runs/r26.rst)
+has the run, and `signoff/pending` lists each miss. Run r27 tried a route
+repair after the ECO, which cleared the violations and broke timing, and was
+taken out ([runs/r27.rst](runs/r27.rst)). The flow of main is r26's.
 
-The hand-off views were written from r25's database, and `make
-views-check` reads every one back, with all eight slacks equal to sign-off's
-within 0.001 ps. `make views-check-case` did not pass on r25 (see the open
-items below).
-`doc/integration.rst`, the integration notes, gives run r25's figures.
+The last signed-off design is release 1.1 (run r25), whose RTL has the three
+miss-path faults that 229bef8 mends. `doc/integration.rst`, the integration
+notes, and the hand-off views still give run r25's figures.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit c392b41 (tag `v1.1`): the RTL frozen at 164cb5c, and
-the flow, constraints and checks of run r25. Later commits change only the
-documents and `runs/`. Release 1.0 (tag `v1.0`, commit b3c1fa0, run r23)
-stays buildable from its tag.
+A release is named by a commit that holds its own `runs/signoff.csv`, so that
+`make signoff` on a clean checkout of it gives SIGNOFF PASS, the record check
+included. The repository has no tags.
 
-Changed from 1.0, each measured in runs/r24.rst and runs/r25.rst:
+| release | commit | run of record | state |
+|---|---|---|---|
+| 1.0 | b3c1fa0 | r23, `make signoff` on a clean checkout of b3c1fa0 | SIGNOFF PASS, 29 checks, record check included (runs/r23.rst) |
+| 1.1 | 10389bd | r25, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of c392b41 | SIGNOFF PASS, 28 checks (runs/r25.rst). c392b41 holds run r23's `runs/signoff.csv`, so `make signoff` there fails the record check. 10389bd holds r25's and changes only documents and `runs/` after c392b41; `make signoff` was not run at 10389bd itself |
 
-- Design repair splits every net of more than 16 loads (a limit of the flow
-  SDC alone) and longer than 100 um, at placement, after the tree and at
-  global route. The routed resistance of wide nets departed most from the
-  estimate (1.57 times it above 64 loads on run r23, 1.19 on single loads).
-- The layer RC is fitted on run r24, whose nets keep those limits: per-micron
-  values from its detailed route, each layer's resistance scaled to its
-  global-route estimate (x1.303 on M2, M3, M4 and M6, x1.172 on M5, none on
-  M7), and no capacitance scale.
-- The tree clusters sinks within 20 um, and after it a leaf whose sinks lie
-  more than 20 um from their centroid is split by place. The ECO placed no
-  clock twin on r25 (27 on r23).
-- `flow/setup/fit_grt_rc.py` prints the ratios by fanout, span and layer and
-  writes the per-layer table.
+Open in release 1.1 and on main:
 
-Signed off on r25 (SIGNOFF PASS, 28 checks): setup +68.6 ps at SS and hold
-+7.9 ps at FF in both modes, clock slew 30.1 ps at TT, port skew 38.6 ps at
-SS, drop 1.16% at 41.2 mW, die 30,157.5 um2, no router violation, DRC and
-LVS, bench, coverage, mutants, gate-level simulation and equivalence. The
-project's checks pass on the same database: scan shift, four-state, cells
-(49,875 placed, SLVT 13.5%), floorplan, route correlation and stage margins.
-
-Open in release 1.1:
-
-- `make views-check-case` failed on r25's views: its copy with `req_valid`
-  60 ps late read setup 59.3 ps worse at FF, as required, but the same at SS,
-  because on r25 the `req_valid` path has more than 60 ps of setup slack
-  beyond the block's worst (+68.6 ps) at SS. The case's delay in
-  `tests/cases/views_late_request.sed` was set from run r22's slacks and is
-  not changed after the release.
-
-- The ECO still adds cells and routes the block again: on r25 five port-skew
-  buffers (port registers 45.5 to 47.4 ps early against the step's own
-  45 ps; sign-off's limit is 58.8 ps) and two data-slew buffers, with 37
-  hold delay cells after them.
-- The estimate reads 2.3% slower than extraction on average, because short
-  nets' capacitance reads high with the global route's gcell-centred pins.
+- Release 1.1's RTL: a full bank serves its misses out of order and can hold
+  the oldest without bound, a faulting group under late hits can hold its own
+  and later groups' requests without bound, and a group's age wraps after
+  65,536 cycles. Main mends all three (doc/design_review.rst, RV-10 to
+  RV-12); its testbench fails on release 1.1's RTL.
+- The tree builder's dummy loads on run r26 are inverters off the clock-cell
+  list, and `make check-cells` fails on them since it walks the clock
+  network. Run r25's tree was built by the same step and was not checked
+  for them.
+- `make views-check-case` failed on r25's views at SS (its 60 ps late
+  `req_valid` did not reach the block's worst slack), a listed miss of
+  release 1.1.
 - Estimates: every figure that rests on the kit's typical-only SRAM views
   (SRAM paths at SS and FF, SRAM clock arrivals, power and drop) and the one
   RC rule set for all corners (`doc/integration.rst`, Known limits).
@@ -77,30 +61,31 @@ Open in release 1.1:
 ## Targets
 
 Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
-r25's GDS, as `make signoff` runs it. The flow figures are the flow's own
+r26's GDS, as `make signoff` runs it at commit 229bef8. The flow figures are the flow's own
 estimates, and the figures of the project's checks name their make target.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +68.6 ps at sign-off | r25 (runs/r25.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | +7.9 ps at FF, met in both modes | r25 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r25 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r25 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 13.5% (6,753 of 49,875) | r25, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 49,875 (+3.9%); the fanout limit of 16 added about 1,300 buffers at placement, and the tree inserted 736 hold delay cells (their logs) | r25, `make check-cells` |
-| starting utilization of the L | 54% | 54.54% of the core L in a 172.368 x 174.96 um box (57.36% at the end) | r25, `make check-floorplan` |
-| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r25 sign-off (goals) |
-| global-route overflow | none | none | r25 |
-| DRC, LVS, routing | no error beyond a stock block's | met: no router violation, short or open; DRC and LVS pass | r25 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 30.1 ps; 38.6 ps | r25 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r25 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.2 mW at TT; drop 1.16% VDD, 0.90% VSS | r25 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 90% and 100% of mutants (the three survivors are in doc/specification.rst) | r25 sign-off |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r25 sign-off |
-| four-state control outputs after reset | no X | none | r25, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,174 to 1,175 flops shift on the final netlist | r25, `make check-scan` |
-| route-estimate correlation | within 5% on 500 paths | met: none of 500 beyond 5% (mean +2.31%, mean of magnitudes 2.32%, worst +4.12% at `u_miss_queue.head[71]`, one path with a changed cell); release 1.0's run r23 read 8 of 500 | r25, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 355.9 ps against 470, placement -86.2 against 150, tree 6.0 against 60, global route 17.4 against 80 | r25, `make check-correlation` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +25.8 ps at sign-off | r26 (runs/r26.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | not met: -52.5 ps at SS, -36.9 ps at FF, 34 to 39 input paths of the fill port | r26 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r26 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r26 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 14.1% (7,343 of 51,943) | r26, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 51,943 (+8.2%); synthesis gave 45,505 cells, 2,072 more than release 1.1's RTL | r26, `make check-cells` |
+| clock cells from the clock-cell list | every buffer and inverter of the tree | not met: 348 dummy loads of the tree builder off the list; the ECO's three port-skew buffers are BUFx4 | r26, `make check-cells` |
+| starting utilization of the L | 54% | 55.52% of the core L in a 172.368 x 174.96 um box (58.45% at the end) | r26, `make check-floorplan` |
+| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r26 sign-off (goals) |
+| global-route overflow | none | none | r26 |
+| DRC, LVS, routing | no error beyond a stock block's | not met: ten router violations and five shorts at the notch's inner corner; DRC passes | r26 |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 42.2 ps; 43.7 ps | r26 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r26 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.8 mW at TT; drop 1.14% at most | r26 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 27 of 30 and 20 of 20 mutants (the three survivors are in doc/specification.rst); all twelve runs pass at GROUPS 48 (`make bench-groups`) | `signoff run --only lock,design,bench,coverage,mutants` at a8a88ee; r26's sign-off passed the same checks with its testbench |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r26 sign-off |
+| four-state control outputs after reset | no X | none | r26, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,201 to 1,202 flops shift on the final netlist | r26, `make check-scan` |
+| route-estimate correlation | within 5% on 500 paths | not met: 3 of 500 beyond 5% (mean +0.95%, mean of magnitudes 1.14%, worst +6.58% at `u_miss_queue.head[7]`, no changed cell) | r26, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 357.3 ps against 470, placement -62.0 against 150, tree 31.5 against 60, global route 51.7 against 80 | r26, `make check-correlation` |
 
 ## Using the repository
 
@@ -116,10 +101,12 @@ threads.
 |---|---|
 | `make ci` | the landing checks, as above |
 | `make bench` | the twelve testbench runs under the sign-off command |
+| `make bench-groups` | the twelve runs at GROUPS 48 (`scripts/bench_groups.sh`, which takes another count and RTL folder), with Verilator outside the sign-off command |
 | `make model` | both Murphi protocol models with rumur (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the layout flow by stage, results under `build/flow` |
 | `make place-ci` | the flow through global placement and the floorplan check |
-| `make check-scan`, `check-xprop`, `check-cells`, `check-floorplan`, `check-correlation` | the project's own checks on the final run; `check-correlation` times each of the 500 worst global-route paths again at the end through the same pins, and checks the stage margins |
+| `make check-scan`, `check-xprop`, `check-cells`, `check-floorplan`, `check-correlation` | the project's own checks on the final run; `check-cells` counts SLVT and placed cells and walks the clock network from `clk_core` for cells off the clock-cell list; `check-correlation` times each of the 500 worst global-route paths again at the end through the same pins, and checks the stage margins |
+| `make check-cells-bad` | must see the cell check fail and name a BUFx2 put ahead of one clock pin on a copy of the database (`tests/cases/clock_cell_off_list.tcl`) |
 | `make check-correlation-bad` | must see the correlation check fail on a copy of the final database with two delay cells on the worst global-route path (about 9 minutes) |
 | `make hold-classes` | counts hold repair's delay cells by path class (scan shift, SRAM inputs, ports, functional) on a database after the tree |
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |

@@ -8,7 +8,9 @@
 # guides; flavour swaps then take back what that route moved. Cells added for port skew and
 # slew (flow/eco_fixes.tcl) take the same route.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# port budgets are read again on the routed tree's extraction (flow/port_budgets.tcl)
+source [file join [file dirname [info script]] port_budgets.tcl]
+port_budgets_load 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] vt_swap.tcl]
@@ -47,6 +49,10 @@ proc eco_swaps { registers } {
 }
 
 eco_extract before $::env(RESULTS_DIR)/5_3_fillcell.odb
+port_budgets_read
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 eco_report before
 
 # cells as routed, without their flavour

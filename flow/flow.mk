@@ -28,7 +28,8 @@ cts:
 
 # global route by the project's own step (flow/global_route.tcl), then the flow's later stages
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/global_route.tcl \
-  $(PROJECT_ROOT)/flow/sram_clock.tcl $(PROJECT_ROOT)/flow/outline.tcl $(PROJECT_ROOT)/flow/notch_tracks.tcl
+  $(PROJECT_ROOT)/flow/sram_clock.tcl $(PROJECT_ROOT)/flow/outline.tcl $(PROJECT_ROOT)/flow/notch_tracks.tcl \
+  $(PROJECT_ROOT)/flow/port_budgets.tcl
 	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	test -s $@ && test -s $(FLOW_RESULTS)/5_1_grt.sdc
 
@@ -40,7 +41,7 @@ route: cts
 # Its result replaces 5_route.odb, so that the flow's finish takes it.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(PROJECT_ROOT)/flow/eco.tcl \
   $(PROJECT_ROOT)/flow/vt_swap.tcl $(PROJECT_ROOT)/flow/eco_fixes.tcl $(PROJECT_ROOT)/flow/extract.tcl \
-  $(PROJECT_ROOT)/flow/outline.tcl
+  $(PROJECT_ROOT)/flow/outline.tcl $(PROJECT_ROOT)/flow/port_budgets.tcl
 	$(ORFS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb

@@ -2,7 +2,9 @@
 # step: that step's later incremental routes drop the routes when overflow is left (EST-0005 in
 # run r7), so this one allows congestion in every route it makes.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# port budgets are read again once the global routes' parasitics are in (flow/port_budgets.tcl)
+source [file join [file dirname [info script]] port_budgets.tcl]
+port_budgets_load 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] sram_clock.tcl]
 
 # tracks beside the notch that hold a wire but no via are obstructed (flow/notch_tracks.tcl)
@@ -15,6 +17,8 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+port_budgets_read
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

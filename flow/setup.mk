@@ -71,9 +71,12 @@ export CLOCK_INVERTERS
 # near 50 ps.
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
+# No dummy loads: the tree builder takes them from the smallest inverters of the library,
+# whatever the buffer list (run r26 hung 348 INVx2, INVx3 and CKINVDC loads of every flavour on
+# its leaves), and every clock cell must come from the clock-cell list.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none \
-  -buf_list "$(CTS_BUF_LIST)"
+  -dont_use_dummy_load -buf_list "$(CTS_BUF_LIST)"
 
 # layer RC: the fitted table once a routed run has set it, else the first set from the rules
 FITTED_LAYER_RC = $(SETUP_MK_DIR)/setup/layer_rc.tcl

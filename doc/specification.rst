@@ -338,6 +338,16 @@ already takes its vias, and the south edge has no such track. Both global and
 detailed route see the grown obstruction, and it lies inside the L, so the
 abstract's obstructions are unchanged.
 
+No cell stands within 3 um of the notch's inner corner, in the three quadrants
+of the L around it (``NOTCH_CORNER_KEEPOUT_UM``): ``flow/floorplan.tcl`` cuts
+the rows there before the taps, so that no placement or legalization can use
+it. A placement blockage over those rows' taps and edge cells failed the
+detailed placer's check. Wires between
+the L's two arms turn at that corner, with the notch's obstruction on every
+layer to its northeast. In run ``r26`` placement had put four ``BUFx8``
+clock buffers and group-table compare gates against it, and both routes left
+ten violations, every one within 1 um of the corner.
+
 Clock tree
 ----------
 
@@ -360,6 +370,28 @@ leaf buffer on the same parent net, until every group lies within 20 um
 BUFx8 leaf read about 34 ps there at pins within 5 um and 67 to 75 ps at pins
 40 to 58 um away (run ``r18``). The tree builder itself clusters the sinks of
 its large trees within 20 um and 16 sinks.
+
+The tree builder hangs no dummy loads (``-dont_use_dummy_load``): it takes
+them from the library's smallest inverters whatever its buffer list, and run
+``r26`` had 348 of them (INVx2, INVx3 and CKINVDC of every flavour), none on
+the clock-cell list. Every buffer and inverter of the tree comes from the list
+(``CLOCK_BUFFERS`` and ``CLOCK_INVERTERS`` in ``flow/setup/cells.mk``), and
+``make check-cells`` fails on any other cell between ``clk_core`` and the
+clock pins.
+
+Port budgets count from the register nearest the tree's mean arrival
+(``at_mean_arrival`` in the constraints), which sign-off picks again on the
+finished block. The tree stage reads the constraints once the tree is built
+(``flow/post_cts.tcl``), and each later stage that times the tree on new
+parasitics, global route on its routes and the ECO on its extraction, loads
+its database with the clocks of the written SDC alone and reads the
+constraints again once its parasitics are in (``flow/port_budgets.tcl``),
+since OpenSTA can't replace an input delay with a reference pin within a
+session. Run ``r26`` kept the tree stage's register,
+``u_group_table.g_entry[27].list_head[1]``, to the end, and its ECO read hold
+at the fill port +8.0 ps where sign-off read -52.5 ps; read again on that
+run's ECO database with its extraction, the flow's timer gives -52.6 ps, with
+``u_group_table.g_entry[31].fill_time[5]`` at 358.1 ps at SS as reference.
 
 Timing closure on the routed block
 ----------------------------------

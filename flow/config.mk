@@ -46,8 +46,7 @@ export CORE_AREA = 0 0.27 $(BOX_WIDTH) $(CORE_TOP)
 # notch, pins and scan swap after the floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 
-# no cell at the notch's inner corner (flow/hooks/post_tapcell.tcl)
-export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/post_tapcell.tcl
+# no rows, so no cell, at the notch's inner corner (flow/floorplan.tcl)
 export NOTCH_CORNER_KEEPOUT_UM = 3
 
 # macros by query

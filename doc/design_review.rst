@@ -491,11 +491,13 @@ the review found four more (RV-15 to RV-18).
    * - RV-13
      - The ECO put cells that are not on the clock-cell list into the
        tree: run ``r25`` has five ``BUFx2`` port-skew buffers ahead of
-       leaf buffers of the miss queue.
+       leaf buffers of the miss queue. The tree builder's dummy loads are
+       off the list too (348 inverters in run ``r26``).
      - medium
      - The port-skew step takes the smallest buffer of the clock-cell list
-       (``BUFx4``), and ``make check-cells`` walks the clock network from
-       ``clk_core`` and fails on any buffer or inverter off the list.
+       (``BUFx4``), the tree is built without dummy loads, and
+       ``make check-cells`` walks the clock network from ``clk_core`` and
+       fails on any buffer or inverter off the list.
      - ``make check-cells`` on every run; ``make check-cells-bad`` (a
        ``BUFx2`` ahead of one clock pin, the check fails and names it)
    * - RV-14

@@ -48,6 +48,7 @@ proc eco_swaps { registers } {
     $registers
 }
 
+eco_clock_cells_to_list $::env(ECO_PORT_SKEW_CLOCK)
 eco_extract before $::env(RESULTS_DIR)/5_3_fillcell.odb
 port_budgets_read
 foreach corner $::env(CORNERS) {

@@ -516,3 +516,56 @@ proc eco_data_slew { } {
   }
   return [expr { $added + $resized }]
 }
+
+# Clock cells back to the list. Repair at global route swaps flavours on the critical paths,
+# and in run r28 it gave five buffers of the clk_core tree (the root, and one branch down to
+# delaybuf_29_clk_core) their SLVT twin, which the clock-cell list does not hold. A flavour
+# swap keeps the layout, so each such cell takes its twin from the list before the ECO's timing.
+proc eco_clock_cells_to_list { clock_port } {
+  set block [ord::get_db_block]
+  set listed [concat $::env(CTS_BUF_LIST) $::env(CLOCK_INVERTERS)]
+  set port [$block findBTerm $clock_port]
+  if { $port eq "NULL" || [$port getNet] eq "NULL" } {
+    error "eco_clock_cells_to_list: no net on the port $clock_port"
+  }
+  set nets [list [$port getNet]]
+  set seen [dict create]
+  set swapped 0
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [dict exists $seen [$inst getName]] || [$master isBlock] || [$master isSequential] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set name [$master getName]
+      if { [regexp {^(BUF|INV|CKINV|HB)} $name] && $name ni $listed } {
+        set twin ""
+        foreach cell $listed {
+          if { [vt_swap_stem $cell] eq [vt_swap_stem $name] } {
+            set twin $cell
+          }
+        }
+        if { $twin eq "" } {
+          error "eco_clock_cells_to_list: [$inst getName] is a $name, with no twin on the clock-cell list"
+        }
+        puts "ECO clock cells: [$inst getName] $name to $twin"
+        replace_cell [get_cells [$inst getName]] $twin
+        incr swapped
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "ECO clock cells: $swapped cells to their twin on the clock-cell list"
+  return $swapped
+}

@@ -428,6 +428,12 @@ repair, working on estimated wires, leave short:
   into groups of 25 um along its loads' long side, each group but the
   driver's own behind a BUFx6f.
 
+Before these, every buffer and inverter between ``clk_core`` and the clock
+pins that is not on the clock-cell list takes its twin from the list
+(``eco_clock_cells_to_list``). Setup repair at global route swaps flavours
+on critical paths and does not spare the tree: in run ``r28`` it gave five
+``clk_core`` buffers their SLVT twin. A flavour swap keeps the layout.
+
 Timing correlation
 ------------------
 

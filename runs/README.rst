@@ -398,6 +398,29 @@ and fill.
      - 0 router violations; SIGNOFF FAIL (slack, clocks, electrical)
      - not read
      - not read
+   * - trial-corner
+     - 860ceb6, clean checkout, 12 threads
+     - detailed placement: DPL-0033 on the taps under a placement blockage at
+       the notch's inner corner (runs/trial-corner.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - r28
+     - 4fc31d9 through the route, 4a069fa from the ECO on (same build), 12
+       threads
+     - ``make signoff SIGNOFF_RECORD=--record`` (runs/r28.rst)
+     - +40.8 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - none
+     - 0 router violations; SIGNOFF PASS (28); route correlation fails (171
+       of 500)
+     - 51,343
+     - 7,830 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`.

@@ -7,27 +7,19 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r26 after its ECO, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r26/layout.png)
+![layout of run r28, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r28/layout.png)
 
-The block on main is not signed off. Its RTL, frozen at commit 229bef8,
-serves the misses of a full group-table bank oldest first through per-bank
-tickets, keeps a miss-class slot for the drain while late hits arrive, and
-holds a group's over-limit state past the 16-bit age wrap. The ECO takes its
-port-skew buffers from the clock-cell list. Run r26 is `make signoff
-SIGNOFF_RECORD=--record` on a clean checkout of 229bef8 at the pinned 12
-threads, and the sign-off command gives SIGNOFF FAIL: ten router violations
-and five shorts at the notch's inner corner, and hold at the fill port
-(-52.5 ps at SS). Of the project's checks, cells fails on 348 clock cells off
-the clock-cell list and route correlation on 3 of 500 paths. Setup is
-+25.8 ps at SS, and the bench, coverage, mutants, gate-level simulation,
-equivalence, DRC, IR drop and the rest pass. [runs/r26.rst](runs/r26.rst)
-has the run, and `signoff/pending` lists each miss. Run r27 tried a route
-repair after the ECO, which cleared the violations and broke timing, and was
-taken out ([runs/r27.rst](runs/r27.rst)). The flow of main is r26's.
+The block is signed off as release 1.2: run r28 gives SIGNOFF PASS with 28
+checks, and the project's own checks on the same database pass except route
+correlation. Its RTL, frozen at commit 229bef8, serves the misses of a full
+group-table bank oldest first through per-bank tickets, keeps a miss-class
+slot for the drain while late hits arrive, and holds a group's over-limit
+state past the 16-bit age wrap. The flow keeps the notch's inner corner free
+of rows, builds the tree without dummy loads, reads the port budgets again on
+the parasitics of global route and of the ECO, and the ECO puts every clock
+cell back on the clock-cell list. [runs/r28.rst](runs/r28.rst) has the run.
 
-The last signed-off design is release 1.1 (run r25), whose RTL has the three
-miss-path faults that 229bef8 mends. `doc/integration.rst`, the integration
-notes, and the hand-off views still give run r25's figures.
+Main after the release changes only documents and `runs/`.
 
 ## Releases
 
@@ -39,53 +31,63 @@ included. The repository has no tags.
 |---|---|---|---|
 | 1.0 | b3c1fa0 | r23, `make signoff` on a clean checkout of b3c1fa0 | SIGNOFF PASS, 29 checks, record check included (runs/r23.rst) |
 | 1.1 | 10389bd | r25, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of c392b41 | SIGNOFF PASS, 28 checks (runs/r25.rst). c392b41 holds run r23's `runs/signoff.csv`, so `make signoff` there fails the record check. 10389bd holds r25's and changes only documents and `runs/` after c392b41; `make signoff` was not run at 10389bd itself |
+| 1.2 | 1ca8614 | r28, `make signoff SIGNOFF_RECORD=--record` at 4a069fa, on the build that 4fc31d9 began from an empty folder (runs/r28.rst) | SIGNOFF PASS, 28 checks. 1ca8614 adds r28's `runs/signoff.csv` and the pending list to 4a069fa. VERIFY |
 
-Open in release 1.1 and on main:
+Open in release 1.2:
 
-- Release 1.1's RTL: a full bank serves its misses out of order and can hold
-  the oldest without bound, a faulting group under late hits can hold its own
-  and later groups' requests without bound, and a group's age wraps after
-  65,536 cycles. Main mends all three (doc/design_review.rst, RV-10 to
-  RV-12); its testbench fails on release 1.1's RTL.
-- The tree builder's dummy loads on run r26 are inverters off the clock-cell
-  list, and `make check-cells` fails on them since it walks the clock
-  network. Run r25's tree was built by the same step and was not checked
-  for them.
-- `make views-check-case` failed on r25's views at SS (its 60 ps late
-  `req_valid` did not reach the block's worst slack), a listed miss of
-  release 1.1.
+- Route correlation: 171 of the 500 worst global-route paths are beyond 5%
+  (mean +3.64%, worst +6.86% on the miss queue's ring paths, the estimate
+  above extraction). The stage margins pass. Listed in `signoff/pending`.
+- Repair at global route swaps clock-tree buffers to SLVT (five in run r28).
+  The ECO swaps them back to the clock-cell list before it times the block,
+  so the routed tree is on the list, but the global-route stage's own
+  database is not.
+- `make views-check-case` fails on run r28's views as on r25's: the copy
+  with `req_valid` 60 ps late reads -55.6 ps off sign-off at FF, but at SS
+  the `req_valid` paths stay above the block's worst setup slack, so the
+  readback there equals sign-off and the target, which expects a failure at
+  both corners, exits with an error. `make views-check` passes on r28's
+  views, all eight slacks equal to sign-off's within 0.001 ps.
 - Estimates: every figure that rests on the kit's typical-only SRAM views
   (SRAM paths at SS and FF, SRAM clock arrivals, power and drop) and the one
   RC rule set for all corners (`doc/integration.rst`, Known limits).
 
+Release 1.1's RTL has the three miss-path faults that 229bef8 mends
+(doc/design_review.rst, RV-10 to RV-12), and run r26 found 348 dummy loads
+off the clock-cell list in a tree built by the step that built r25's.
+`flow/retired/route_repair.tcl` is a route repair stage that is no longer
+part of the flow; it ran at commit a426e01 (`make final` there, on run r26's
+build), which made run r27.
+
 ## Targets
 
 Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
-r26's GDS, as `make signoff` runs it at commit 229bef8. The flow figures are the flow's own
-estimates, and the figures of the project's checks name their make target.
+r28's GDS, as `make signoff` runs it at commit 4a069fa. The flow figures are
+the flow's own estimates, and the figures of the project's checks name their
+make target and were run on r28's final database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +25.8 ps at sign-off | r26 (runs/r26.rst) |
-| hold, 8 ps uncertainty | slack at least 0 | not met: -52.5 ps at SS, -36.9 ps at FF, 34 to 39 input paths of the fill port | r26 |
-| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r26 sign-off, bench `test=workload` |
-| hit latency | at most 6 cycles | 4 | r26 sign-off, bench `test=workload` |
-| SLVT share of instances | at most 35% | 14.1% (7,343 of 51,943) | r26, `make check-cells` |
-| placed instances | about 48,000 (ceiling 96,000) | 51,943 (+8.2%); synthesis gave 45,505 cells, 2,072 more than release 1.1's RTL | r26, `make check-cells` |
-| clock cells from the clock-cell list | every buffer and inverter of the tree | not met: 348 dummy loads of the tree builder off the list; the ECO's three port-skew buffers are BUFx4 | r26, `make check-cells` |
-| starting utilization of the L | 54% | 55.52% of the core L in a 172.368 x 174.96 um box (58.45% at the end) | r26, `make check-floorplan` |
-| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r26 sign-off (goals) |
-| global-route overflow | none | none | r26 |
-| DRC, LVS, routing | no error beyond a stock block's | not met: ten router violations and five shorts at the notch's inner corner; DRC passes | r26 |
-| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 42.2 ps; 43.7 ps | r26 |
-| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r26 |
-| power, IR drop | IR drop at most 2% (power has no limit) | 41.8 mW at TT; drop 1.14% at most | r26 |
-| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 27 of 30 and 20 of 20 mutants (the three survivors are in doc/specification.rst); all twelve runs pass at GROUPS 48 (`make bench-groups`) | `signoff run --only lock,design,bench,coverage,mutants` at a8a88ee; r26's sign-off passed the same checks with its testbench |
-| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r26 sign-off |
-| four-state control outputs after reset | no X | none | r26, `make check-xprop` |
-| scan shift through every chain | all eight chains | 8 chains of 1,201 to 1,202 flops shift on the final netlist | r26, `make check-scan` |
-| route-estimate correlation | within 5% on 500 paths | not met: 3 of 500 beyond 5% (mean +0.95%, mean of magnitudes 1.14%, worst +6.58% at `u_miss_queue.head[7]`, no changed cell) | r26, `make check-correlation` |
-| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 357.3 ps against 470, placement -62.0 against 150, tree 31.5 against 60, global route 51.7 against 80 | r26, `make check-correlation` |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at sign-off | +40.8 ps at sign-off | r28 (runs/r28.rst) |
+| hold, 8 ps uncertainty | slack at least 0 | +6.0 ps at FF, +19.9 ps at SS | r28 |
+| throughput, all hits | 1,000 per 1,000 cycles | 1,000 | r28 sign-off, bench `test=workload` |
+| hit latency | at most 6 cycles | 4 | r28 sign-off, bench `test=workload` |
+| SLVT share of instances | at most 35% | 13.3% (6,852 of 51,343) | r28, `make check-cells` |
+| placed instances | about 48,000 (ceiling 96,000) | 51,343 (+7.0%); synthesis gave 45,505 cells | r28, `make check-cells` |
+| clock cells from the clock-cell list | every buffer and inverter of the tree | met: 1,545 buffers and inverters, all on the list, and 139 clock gates | r28, `make check-cells` |
+| starting utilization of the L | 54% | 55.52% of the core L in a 172.368 x 174.96 um box (58.13% at the end) | r28, `make check-floorplan` |
+| die area | at most 30,158 um2 | 30,157.5 um2 (172.368 x 174.96 um) | r28 sign-off (goals) |
+| global-route overflow | none | none | r28 |
+| DRC, LVS, routing | no error beyond a stock block's | met | r28 sign-off |
+| clock slew, port skew | clock slew at most 60 ps at TT; port skew at most 58.8 ps at SS, as sign-off derives it | 42.6 ps; 55.4 ps | r28 |
+| slew, capacitance | the SDC's 0.32 ns and Liberty's limits | met (electrical, 13 of 13) | r28 |
+| power, IR drop | IR drop at most 2% (power has no limit) | 41.4 mW at TT; drop 1.49% at most | r28 |
+| testbench, coverage, mutants | all runs pass; 90% of lines and branches; 85% and 70% of mutants | all runs pass; 100% of lines and branches; 27 of 30 and 20 of 20 mutants (the three survivors are in doc/specification.rst); all twelve runs pass at GROUPS 48 (`make bench-groups`, at a8a88ee) | r28 sign-off |
+| gate-level simulation, equivalence | pass | pass on the synthesized and final netlists | r28 sign-off |
+| four-state control outputs after reset | no X | none (336 edges) | r28, `make check-xprop` |
+| scan shift through every chain | all eight chains | 8 chains of 1,201 to 1,202 flops shift on the final netlist | r28, `make check-scan` |
+| route-estimate correlation | within 5% on 500 paths | not met: 171 of 500 beyond 5% (mean +3.64%, mean of magnitudes 3.65%, worst +6.86% at `u_miss_queue.g_ring[2].stored[72]`, no changed cell) | r28, `make check-correlation` |
+| stage margins | cover the loss of the 200 worst endpoints | met: floorplan 365.2 ps against 470, placement -68.2 against 150, tree 25.8 against 60, global route 5.2 against 80 | r28, `make check-correlation` |
 
 ## Using the repository
 
@@ -127,7 +129,7 @@ Icarus Verilog for the four-state check, and rumur from Debian for the protocol 
 | `tb/` | the self-checking testbench, its reference model and walker model |
 | `model/` | the Murphi protocol models |
 | `constraints/` | the SDC of both modes |
-| `flow/` | the flow configuration, technology set-up, floorplan, power grid, scan and hooks |
+| `flow/` | the flow configuration, technology set-up, floorplan, power grid, scan and hooks; `flow/retired/` holds scripts that are no longer part of the flow |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, integration notes, protocol model, design review |

@@ -105,5 +105,9 @@ Stages
      - SIGNOFF FAIL (routing, lvs, hold -52.5 ps)
      - SIGNOFF PASS, 28 checks
 
-Not run on r28: ``make views-check-case`` and the integration figures are
-recorded in doc/integration.rst, not here.
+At commit 1ca8614, which adds this run's ``runs/signoff.csv``, ``signoff
+run signoff/kittiwake_trq.toml`` on the same build gave ``SIGNOFF PASS
+kittiwake_trq: 29 passed``, the record check included. ``make views-only``,
+``make views-check`` (pass, every slack equal to sign-off's) and ``make
+views-check-case`` (fails at FF only, as on r25) ran on this run's database;
+their figures are in doc/integration.rst.

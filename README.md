@@ -31,7 +31,7 @@ included. The repository has no tags.
 |---|---|---|---|
 | 1.0 | b3c1fa0 | r23, `make signoff` on a clean checkout of b3c1fa0 | SIGNOFF PASS, 29 checks, record check included (runs/r23.rst) |
 | 1.1 | 10389bd | r25, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of c392b41 | SIGNOFF PASS, 28 checks (runs/r25.rst). c392b41 holds run r23's `runs/signoff.csv`, so `make signoff` there fails the record check. 10389bd holds r25's and changes only documents and `runs/` after c392b41; `make signoff` was not run at 10389bd itself |
-| 1.2 | 1ca8614 | r28, `make signoff SIGNOFF_RECORD=--record` at 4a069fa, on the build that 4fc31d9 began from an empty folder (runs/r28.rst) | SIGNOFF PASS, 28 checks. 1ca8614 adds r28's `runs/signoff.csv` and the pending list to 4a069fa. VERIFY |
+| 1.2 | 1ca8614 | r28, `make signoff SIGNOFF_RECORD=--record` at 4a069fa, on the build that 4fc31d9 began from an empty folder (runs/r28.rst) | SIGNOFF PASS, 28 checks. 1ca8614 adds r28's `runs/signoff.csv` and the pending list to 4a069fa. At 1ca8614, `signoff run signoff/kittiwake_trq.toml` on r28's build gave SIGNOFF PASS, 29 checks, record check included; `make signoff` from an empty build folder was not run at 1ca8614 itself, and its flow inputs are 4a069fa's |
 
 Open in release 1.2:
 

@@ -113,7 +113,7 @@ threads.
 | `make hold-classes` | counts hold repair's delay cells by path class (scan shift, SRAM inputs, ports, functional) on a database after the tree |
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
 | `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode and corner (`kittiwake_trq_func_slow.sdc`, `kittiwake_trq_func_fast.sdc`, `kittiwake_trq_shift_slow.sdc`, `kittiwake_trq_shift_fast.sdc`) whose port budgets are numbers against the clock pin that the corner's mean-arrival register gives, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r25's final database, 4 min 25 s). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
-| `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with the SDC of each mode and corner and the SPEF, timed at that corner against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r25's views all eight slacks equal sign-off's within 0.001 ps (func setup +68.580 ps at SS and +367.763 ps at FF, hold +22.562 and +7.913 ps), in 60 s at 4 jobs. Through run r21 the views had one SDC a mode, written at the slow corner, and fast-corner setup read up to 2.1 ps off sign-off (runs/r21.rst); `make views-check-case` must see the check fail at both corners on a copy whose func SDCs take `req_valid` 60 ps late (`tests/cases/views_late_request.sed`; on run r25 it failed at FF only, a listed miss) |
+| `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with the SDC of each mode and corner and the SPEF, timed at that corner against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r28's views all eight slacks equal sign-off's within 0.001 ps (func setup +40.842 ps at SS and +346.908 ps at FF, hold +19.874 and +6.029 ps). Through run r21 the views had one SDC a mode, written at the slow corner, and fast-corner setup read up to 2.1 ps off sign-off (runs/r21.rst); `make views-check-case` must see the check fail at both corners on a copy whose func SDCs take `req_valid` 60 ps late (`tests/cases/views_late_request.sed`; on runs r25 and r28 it failed at FF only, a listed miss) |
 | `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout, at the pinned 12 threads (`flow/flow.mk`); a run of record adds `SIGNOFF_RECORD=--record` |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its

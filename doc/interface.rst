@@ -136,8 +136,9 @@ packet.
 Every accepted request gets exactly one response, which carries its tag. The
 order of responses between requests is free, except for the response of an
 invalidate (see Invalidate). A response to a lookup carries the physical page
-and attributes of the latest fill taken for its page and ASID since the last
-invalidate or reset, counting only fills that matched a walking group (a
+and attributes of the latest fill taken for its page and ASID, as of some edge
+from the lookup's acceptance to its response, since the last invalidate or
+reset, counting only fills that matched a walking group (a
 dropped fill changes nothing).
 
 Walk and fill formats
@@ -216,8 +217,9 @@ A configuration packet is answered with status ``CONFIG``. The value field
 holds the register's value after the packet (the stored value for a write,
 the value read for a read, 0 for ``INVALIDATE``). A packet with an unknown
 address is answered with value 0 and counts in ``REQUEST_ERRORS``.
-Configuration packets take effect in request order with lookups: a lookup
-accepted after an ``AGE_LIMIT`` write is timed against the new limit.
+Configuration packets take effect in request order with lookups. An
+``AGE_LIMIT`` write applies from then on to every filled group, whenever its
+lookups were accepted.
 
 Request port
 ------------
@@ -273,6 +275,8 @@ The block counts credits only while ``walk_enable`` is 1 and holds at most
 0 (in reset, in the clear after it and in an invalidate's sweep), so after
 each rise it holds only the credits returned for that rise. Each walk is a
 one-cycle ``walk_valid`` pulse with its ``walk_data`` and uses one credit.
+A walk uses its credit at the edge that raises ``walk_valid``, and a pulse at
+that edge is counted against what is left.
 ``walk_valid`` is never 1 without a credit in hand, and never 1 while
 ``walk_enable`` is 0.
 
@@ -293,8 +297,9 @@ group of its page and ASID:
 * A fill that matches no group whose walk was sent is dropped and counts in
   ``FILL_ERRORS``. So is a second fill for a group already filled.
 
-A fill without a fault is written into the TLB, so later lookups of its page
-hit until the entry is replaced or invalidated. A faulting fill is not
+A fill without a fault is written into the TLB, so lookups of its page
+accepted after the edge that takes the fill hit until the entry is replaced
+or invalidated. A faulting fill is not
 written.
 
 Reset
@@ -333,7 +338,9 @@ the response to every request accepted before the invalidate, whatever
 ``rsp_ready`` and ``AGE_LIMIT`` are. A requester that has taken the
 acknowledge therefore receives no older translation afterwards.
 
-A fill offered while the invalidate waits is taken as usual. Since the walker
+A fill offered while the invalidate waits is taken as usual, and the sweep
+starts only in a cycle with no fill in the fill register, so fills offered in
+every cycle hold it off. Since the walker
 drops walks while ``walk_enable`` is 0 and every group is already free, no
 walk is outstanding across the sweep.
 
@@ -373,7 +380,8 @@ word. Page means page and ASID together.
      - each group is answered with its own fill; groups are drained in the
        order their fills were taken, so with only miss responses waiting and
        ``rsp_ready`` at 1, a group's responses all leave before those of a
-       group filled later
+       group filled later. Drained responses keep this order whatever
+       ``rsp_ready`` does.
    * - lookups of different pages in one TLB set
      - each is answered with its own page's translation; refills may replace
        each other (an invalid way is used first, else a round-robin way), and
@@ -419,4 +427,5 @@ Capacities
 Lookups that miss and wait for a walk hold a pending entry each, and further
 misses wait in the miss queue once every entry is taken. While the walker
 returns no fill, the block therefore takes 271 such lookups (256 pending and
-15 queued) before ``req_ready`` stays 0.
+15 queued) before ``req_ready`` stays 0. With more pages than groups, fewer
+are taken, and how many is free.

@@ -9,17 +9,17 @@ with nine SRAM macros in an L-shaped outline around the walker's notch.
 
 ![layout of run r28, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r28/layout.png)
 
-The block is signed off as release 1.2: run r28 gives SIGNOFF PASS with 28
-checks, and the project's own checks on the same database pass except route
-correlation. Its RTL, frozen at commit 229bef8, serves the misses of a full
-group-table bank oldest first through per-bank tickets, keeps a miss-class
-slot for the drain while late hits arrive, and holds a group's over-limit
-state past the 16-bit age wrap. The flow keeps the notch's inner corner free
-of rows, builds the tree without dummy loads, reads the port budgets again on
+The block is not signed off. Run r28, the run of release 1.2, gives SIGNOFF
+PASS with 28 checks, but route correlation, one of the project's own checks,
+fails on the same database, and the block counts as signed off only when the
+sign-off command and every own check pass on one run. Release 1.2's RTL,
+frozen at commit 229bef8, serves the misses of a full group-table bank
+through per-bank tickets that can still be refused, keeps a miss-class slot
+for the drain while late hits arrive, and holds a group's over-limit state
+past the 16-bit age wrap. Its flow keeps the notch's inner corner free of
+rows, builds the tree without dummy loads, reads the port budgets again on
 the parasitics of global route and of the ECO, and the ECO puts every clock
 cell back on the clock-cell list. [runs/r28.rst](runs/r28.rst) has the run.
-
-Main after the release changes only documents and `runs/`.
 
 ## Releases
 
@@ -31,7 +31,7 @@ included. The repository has no tags.
 |---|---|---|---|
 | 1.0 | b3c1fa0 | r23, `make signoff` on a clean checkout of b3c1fa0 | SIGNOFF PASS, 29 checks, record check included (runs/r23.rst) |
 | 1.1 | 10389bd | r25, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of c392b41 | SIGNOFF PASS, 28 checks (runs/r25.rst). c392b41 holds run r23's `runs/signoff.csv`, so `make signoff` there fails the record check. 10389bd holds r25's and changes only documents and `runs/` after c392b41; `make signoff` was not run at 10389bd itself |
-| 1.2 | 1ca8614 | r28, `make signoff SIGNOFF_RECORD=--record` at 4a069fa, on the build that 4fc31d9 began from an empty folder (runs/r28.rst) | SIGNOFF PASS, 28 checks. 1ca8614 adds r28's `runs/signoff.csv` and the pending list to 4a069fa. At 1ca8614, `signoff run signoff/kittiwake_trq.toml` on r28's build gave SIGNOFF PASS, 29 checks, record check included; `make signoff` from an empty build folder was not run at 1ca8614 itself, and its flow inputs are 4a069fa's |
+| 1.2 | 1ca8614 | r28, `make signoff SIGNOFF_RECORD=--record` at 4a069fa, on the build that 4fc31d9 began from an empty folder (runs/r28.rst) | SIGNOFF PASS, 28 checks; route correlation fails, so not signed off. 1ca8614 adds r28's `runs/signoff.csv` and the pending list to 4a069fa. At 1ca8614, `signoff run signoff/kittiwake_trq.toml` on r28's build gave SIGNOFF PASS, 29 checks, record check included; `make signoff` from an empty build folder was not run at 1ca8614 itself, and its flow inputs are 4a069fa's |
 
 Open in release 1.2:
 

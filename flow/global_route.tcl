@@ -25,6 +25,25 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout input_pins} \
   -digits 1 > $::env(REPORTS_DIR)/grt_worst_paths_pre_repair.rpt
 
+# The tree stays as built through the repairs below: without this, setup repair gave five
+# buffers on one root-to-leaf branch their SLVT twin, off the clock-cell list (run r28).
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] && ![$master isSequential] && ![$master isBlock] } {
+      lappend tree_cells [$iterm getInst]
+    }
+  }
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+puts "global route: [llength $tree_cells] clock tree cells kept out of repair"
+
 # Repair with global-route parasitics. The placement estimate of the tree stage misses long
 # and high-fanout nets by up to 230 ps (run r8 at placement), so the tree's margin alone does
 # not hold. Setup first with the delay cells barred, then hold with them freed.
@@ -45,6 +64,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max

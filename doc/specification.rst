@@ -430,9 +430,10 @@ repair, working on estimated wires, leave short:
 
 Before these, every buffer and inverter between ``clk_core`` and the clock
 pins that is not on the clock-cell list takes its twin from the list
-(``eco_clock_cells_to_list``). Setup repair at global route swaps flavours
-on critical paths and does not spare the tree: in run ``r28`` it gave five
-``clk_core`` buffers their SLVT twin. A flavour swap keeps the layout.
+(``eco_clock_cells_to_list``). The repairs at global route keep the tree
+as built, since its buffers and inverters are set do-not-touch for them
+(``flow/global_route.tcl``), so the ECO normally finds none to swap. A
+flavour swap keeps the layout.
 
 Timing correlation
 ------------------

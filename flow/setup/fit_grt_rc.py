@@ -7,7 +7,7 @@
         --geometry EST.tsv --classes [--limit-fanout 8,16 --limit-span 25,50] --report-only
     python3 flow/setup/fit_grt_rc.py --estimate EST.spef --extracted FINAL.spef \
         --geometry EST.tsv --layer-rc PER_MICRON.tcl --run runs/NAME --per-layer \
-        --limit-fanout 16 --limit-span 100 [--out flow/setup/layer_rc.tcl]
+        --limit-fanout 16 --limit-span 100 [--capacitance layer|common] [--out flow/setup/layer_rc.tcl]
 
 EST.spef is written by flow/setup/grt_spef.tcl: the parasitics that
 estimate_parasitics -global_routing builds on a run's global-route database with IN.tcl,
@@ -49,6 +49,14 @@ keeps its per-micron resistance, as do layers without sinks. The -signal wire RC
 common ratio on its resistances. Capacitance is not scaled, because per-micron C agrees
 with extraction on nets of 25 um and longer, and the short nets that read high do so from
 the estimate's gcell-centred pins, which a per-layer factor does not follow.
+
+--capacitance layer also scales each layer's capacitance, by the same rule on the net
+capacitance of the nets within the limits, counted for their layer of most guide length. A
+layer needs MIN_LAYER_NETS nets. The -signal wire capacitance takes the common ratio.
+--capacitance common scales every layer and the -signal wire capacitance by the net
+capacitance ratio of all nets within the limits. Either is for a block whose worst paths
+run through short nets and through wire over the macros, where the estimate's capacitance
+reads high although the per-micron values agree with extraction on the average long net.
 """
 import argparse
 import collections
@@ -62,6 +70,7 @@ MIN_PATH = 0.2  # kohm
 MIN_NETS = 1000
 MIN_CLASS = 100
 MIN_LAYER_SINKS = 1000
+MIN_LAYER_NETS = 1000
 TOLERANCE = 0.05
 MAX_ONE_SIDED = 0.02
 
@@ -195,7 +204,7 @@ def path_resistance(net):
     return {sink: distance.get(sink) for sink in net["sinks"]}
 
 
-def scale_table(text, resistance, capacitance, layer_resistance=None):
+def scale_table(text, resistance, capacitance, layer_resistance=None, layer_capacitance=None):
     lines = []
     counts = collections.Counter()
     for line in text.splitlines():
@@ -204,8 +213,9 @@ def scale_table(text, resistance, capacitance, layer_resistance=None):
         match = re.match(r"^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$", line)
         if match:
             factor = resistance if layer_resistance is None else layer_resistance[match.group(1)]
+            c_factor = capacitance if layer_capacitance is None else layer_capacitance[match.group(1)]
             lines.append("set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" % (
-                match.group(1), float(match.group(2)) * factor, float(match.group(3)) * capacitance))
+                match.group(1), float(match.group(2)) * factor, float(match.group(3)) * c_factor))
             counts["layer"] += 1
             continue
         if re.match(r"^set_layer_rc -via \S+ -resistance \S+$", line):
@@ -502,7 +512,48 @@ def print_report(matched, skipped, geometry_file, fanouts, spans):
         print_limits(known, geometry, layers, fanouts, spans)
 
 
-def fit_layers(matched, geometry, table_layers, fanout, span):
+def common_layers(fitted, groups, by_layer, key):
+    """Drop the layer farthest from the common ratio until the rest are within tolerance."""
+    common = list(fitted)
+    while True:
+        ratio = ratios([record for layer in common for record in by_layer[layer]])[key]
+        farthest = max(common, key=lambda layer: abs(groups[layer][key] / ratio - 1.0))
+        if abs(groups[farthest][key] / ratio - 1.0) <= TOLERANCE:
+            return common, ratio
+        common.remove(farthest)
+
+
+def fit_capacitance(groups, by_layer, table_layers):
+    """Capacitance factor of each table layer by net capacitance, and the lines that say how."""
+    fitted = [layer for layer in table_layers if layer in groups and groups[layer]["nets"] >= MIN_LAYER_NETS]
+    if not fitted:
+        fail("no layer carries %d nets within the limits" % MIN_LAYER_NETS)
+    common, ratio = common_layers(fitted, groups, by_layer, "c")
+    factors = {}
+    notes = ["net capacitance, extracted over estimate, by the layer of most guide length:"]
+    for layer in table_layers:
+        group = groups.get(layer)
+        nets = group["nets"] if group else 0
+        if layer in common:
+            factors[layer] = ratio
+            reason = "common, ratio %.3f on %d nets" % (group["c"], nets)
+        elif layer in fitted:
+            factors[layer] = group["c"]
+            reason = "own, ratio %.3f on %d nets, %+.1f%% from the common ratio" % (
+                group["c"], nets, 100.0 * (group["c"] / ratio - 1.0))
+        elif nets > 0:
+            factors[layer] = 1.0
+            reason = "none, ratio %.3f on only %d nets" % (group["c"], nets)
+        else:
+            factors[layer] = 1.0
+            reason = "none, no nets"
+        notes.append("  %s x%.4f %s" % (layer, factors[layer], reason))
+    notes.append("common ratio %.4f of %s, each within %g%% of it, also on the -signal wire capacitance" % (
+        ratio, " ".join(common), 100.0 * TOLERANCE))
+    return ratio, factors, notes
+
+
+def fit_layers(matched, geometry, table_layers, fanout, span, capacitance=None):
     """Resistance factor of each table layer, and the lines that say how it was found."""
     for record in matched:
         net = geometry.get(record["name"])
@@ -525,15 +576,7 @@ def fit_layers(matched, geometry, table_layers, fanout, span):
     fitted = [layer for layer in table_layers if layer in groups and groups[layer]["sinks"] >= MIN_LAYER_SINKS]
     if not fitted:
         fail("no layer carries %d sinks within fanout %g and span %g um" % (MIN_LAYER_SINKS, fanout, span))
-
-    # drop the layer farthest from the common ratio until the rest are within tolerance
-    common = list(fitted)
-    while True:
-        ratio = ratios([record for layer in common for record in by_layer[layer]])["r"]
-        farthest = max(common, key=lambda layer: abs(groups[layer]["r"] / ratio - 1.0))
-        if abs(groups[farthest]["r"] / ratio - 1.0) <= TOLERANCE:
-            break
-        common.remove(farthest)
+    common, ratio = common_layers(fitted, groups, by_layer, "r")
 
     def class_spread(records):
         by_class = collections.defaultdict(list)
@@ -574,27 +617,42 @@ def fit_layers(matched, geometry, table_layers, fanout, span):
     by_span = collections.defaultdict(list)
     for record in kept:
         by_span[span_class(geometry[record["name"]]["hpwl"])].append(record)
-    notes.append("capacitance per micron and unscaled, net capacitance extracted over estimate %.3f on these nets"
-                 % every["c"])
+    c_ratio = 1.0
+    c_factors = None
+    if capacitance == "layer":
+        c_ratio, c_factors, c_notes = fit_capacitance(groups, by_layer, table_layers)
+        notes += c_notes
+        notes.append("net capacitance extracted over estimate %.3f on these nets before scaling" % every["c"])
+    elif capacitance == "common":
+        c_ratio = every["c"]
+        c_factors = {layer: c_ratio for layer in table_layers}
+        notes.append("capacitance of every layer and the -signal wire x%.4f, net capacitance extracted over estimate "
+                     "on these nets" % c_ratio)
+    else:
+        notes.append("capacitance per micron and unscaled, net capacitance extracted over estimate %.3f on these nets"
+                     % every["c"])
     notes.append("  by span in um %s" % ", ".join(
         "%s %.3f" % (label, ratios(by_span[label])["c"]) for label, low, high in SPAN_CLASSES if by_span[label]))
     notes.append("via resistance and -clock wire RC unchanged")
-    return ratio, factors, notes
+    return ratio, factors, c_ratio, c_factors, notes
 
 
 def write_per_layer(arguments, table, matched, geometry, fanout, span):
     table_layers = re.findall(r"^set_layer_rc -layer (\S+) ", table, re.MULTILINE)
-    common, factors, notes = fit_layers(matched, geometry, table_layers, fanout, span)
-    lines = scale_table(table, common, 1.0, factors)
+    common, factors, c_common, c_factors, notes = fit_layers(matched, geometry, table_layers, fanout, span,
+                                                             arguments.capacitance)
+    lines = scale_table(table, common, c_common, factors, c_factors)
     for note in notes:
         print("fit_grt_rc: %s" % note)
     if arguments.report_only:
         return
 
     with open(arguments.out + ".tmp", "w") as stream:
-        stream.write("# generated by flow/setup/fit_grt_rc.py --per-layer from per-micron values, each layer's\n"
-                     "# resistance scaled to the global-route estimate of run %s against OpenRCX extraction\n"
-                     "# of its routed database\n" % arguments.run)
+        stream.write("# generated by flow/setup/fit_grt_rc.py --per-layer%s from per-micron values, each layer's\n"
+                     "# %s scaled to the global-route estimate of run %s against OpenRCX extraction\n"
+                     "# of its routed database\n" % (
+                         " --capacitance " + arguments.capacitance if arguments.capacitance else "",
+                         "resistance and capacitance" if arguments.capacitance else "resistance", arguments.run))
         for note in notes:
             stream.write("# %s\n" % note)
         for line in table.splitlines():
@@ -618,6 +676,9 @@ def main():
     parser.add_argument("--limit-fanout", help="maximum fanouts to try, such as 8,16,32")
     parser.add_argument("--limit-span", help="maximum spans in um to try, such as 25,50,100")
     parser.add_argument("--report-only", action="store_true", help="write no table")
+    parser.add_argument("--capacitance", choices=("layer", "common"),
+                        help="with --per-layer, scale capacitance by each layer's net capacitance ratio under the "
+                             "rule for resistance, or every layer by the ratio of all nets within the limits")
     parser.add_argument("--per-layer", action="store_true",
                         help="scale each layer of the per-micron table given as --layer-rc, on the nets within "
                              "one --limit-fanout and one --limit-span")
@@ -632,6 +693,8 @@ def main():
         parser.error("the limits need --geometry")
     if arguments.per_layer and (arguments.limit_fanout is None or arguments.layer_rc is None):
         parser.error("--per-layer needs --layer-rc, --geometry, --limit-fanout and --limit-span")
+    if arguments.capacitance and not arguments.per_layer:
+        parser.error("--capacitance needs --per-layer")
     fanouts = number_list("--limit-fanout", arguments.limit_fanout) if arguments.limit_fanout else []
     spans = number_list("--limit-span", arguments.limit_span) if arguments.limit_span else []
     if arguments.per_layer and (len(fanouts) != 1 or len(spans) != 1):

@@ -469,28 +469,35 @@ within 10.2% across fanout and span classes.
    :header-rows: 1
 
    * - layers
-     - resistance over per micron (run r24)
+     - resistance over per micron (run r28)
      - reason
    * - M2, M3, M4, M6
-     - x1.303, in common
-     - their ratios (1.258 to 1.337) lie within 5% of the common one
+     - x1.309, in common
+     - their ratios (1.268 to 1.344) lie within 5% of the common one
    * - M5
-     - x1.172, its own
-     - 10% below the common ratio, on 3,768 sinks
+     - x1.166, its own
+     - 11% below the common ratio, on 3,902 sinks
    * - M7
      - none
-     - 267 sinks, too few to fit (ratio 1.128)
+     - 422 sinks, too few to fit (ratio 1.135)
    * - M1, M8, M9
      - none, run r14's per-micron values
      - no net is routed mainly on them
    * - capacitance, every layer
-     - none
-     - per micron it agrees with extraction on nets of 25 um and longer; nets
-       under 10 um read 0.68 of the estimate because the global route puts
-       their pins at gcell centres, which no layer factor follows
+     - x0.9075 (``--capacitance common``)
+     - net capacitance of the nets within the limits, extracted over
+       estimate; nets under 10 um read 0.69 because the global route puts
+       their pins at gcell centres, and M6 over the macros reads about 0.82
+       because M1 to M4 are blocked there
 
-Via resistance and the clock tree's wire RC are kept. On run r25, the first
-to repair with this table, every one of the 500 paths lies within 5% (mean
+The table was fitted on run r24 with capacitance unscaled, and fitted again on
+run r28, whose worst paths (``g_ticket.live`` to ``g_ring.stored``) cross the
+macro columns and read 6.0% slow with it (runs/correlation-r28.rst). On nets
+of 25 um and longer, capacitance by layer agrees with extraction (0.97 to
+1.01), so one factor is used rather than one per layer. Via resistance and the
+clock tree's wire RC are kept.
+
+On run r25, the first to repair with the table of run r24, every one of the 500 paths lies within 5% (mean
 +2.31%, worst +4.12%). The estimate stays 2.3% slow on average, from the
 short nets' capacitance, where run r23's table read 1.87% fast with seven
 paths beyond -5% on group-table entry 2.

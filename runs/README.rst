@@ -423,4 +423,4 @@ and fill.
      - 7,830 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`, :doc:`correlation-r28`.

@@ -18,9 +18,9 @@
 # capacitance of every layer and the -signal wire x0.9075, net capacitance extracted over estimate on these nets
 #   by span in um <10 0.692, 10-25 0.931, 25-50 0.987, 50-100 1.007
 # via resistance and -clock wire RC unchanged
-# per-micron values: fitted by flow/setup/fit_layer_rc.tcl to OpenRCX extraction of /var/cache/kittiwake/r28-build/flow/results/asap7/kittiwake_trq/base/6_final.odb, run runs/r28
+# per-micron values: fitted by flow/setup/fit_layer_rc.tcl to OpenRCX extraction of build/flow/results/asap7/kittiwake_trq/base/6_final.odb of run runs/r28
 # per-micron values: 25067 nets; net capacitance error +3.9% mean, 18.4% rms (previous +3.3%, 18.3%); resistance -0.1%, 1.1% (previous +27.6%, 27.9%)
-# per-micron values: kept from /work/wt-corr/build/r28-corr/layer_rc_r24.tcl: M1 M8 M9
+# per-micron values: kept from the table of run runs/r24 (commit c392b41): M1 M8 M9
 set_layer_rc -layer M1 -resistance 3.1287e-02 -capacitance 1.5586e-01
 set_layer_rc -layer M2 -resistance 4.0467e-02 -capacitance 1.7802e-01
 set_layer_rc -layer M3 -resistance 4.1760e-02 -capacitance 1.5679e-01

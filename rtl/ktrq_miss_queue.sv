@@ -29,38 +29,45 @@ module ktrq_miss_queue
   // head and a new miss) never share a parity and each parity needs one bus.
   localparam int RING = MISS_DEPTH - 1;
   localparam int POINTER_W = $clog2(RING);
-  localparam int TICKETS = 16;
-  localparam int TICKET_W = $clog2(TICKETS);
+  localparam int TICKET_W = $clog2(MISS_DEPTH + 1);
 
   typedef struct packed {
-    miss_t               miss;
-    logic [BANK_W-1:0]   bank;
-    logic                requeued;
-    logic [TICKET_W-1:0] ticket;
+    miss_t             miss;
+    logic [BANK_W-1:0] bank;
+    logic              requeued;
   } slot_t;
 
-  slot_t                 incoming;
-  slot_t [RING-1:0]      ring;
-  slot_t                 head_slot;
-  logic [POINTER_W-1:0]  read_pointer;
-  logic [POINTER_W-1:0]  write_pointer;
-  logic [POINTER_W-1:0]  second_pointer;
-  logic [POINTER_W:0]    ring_count;
-  logic                  ring_empty;
-  logic                  head_leaves;
-  logic                  head_load;
-  logic                  requeue_to_ring;
-  logic                  incoming_to_head;
-  logic                  incoming_to_ring;
-  logic                  ring_pop;
-  logic [1:0]            ring_writes;
-  slot_t                 first_write;
-  slot_t                 requeued_head;
-  slot_t [1:0]           parity_bus;
-  logic                  head_clock;
-  logic                  ring_clock;
+  slot_t                             incoming;
+  slot_t [RING-1:0]                  ring;
+  logic [RING-1:0][TICKET_W-1:0]     ring_ticket;
+  slot_t                             head_slot;
+  logic [TICKET_W-1:0]               head_ticket;
+  logic [POINTER_W-1:0]              read_pointer;
+  logic [POINTER_W-1:0]              write_pointer;
+  logic [POINTER_W-1:0]              second_pointer;
+  logic [POINTER_W:0]                ring_count;
+  logic                              ring_empty;
+  logic                              head_leaves;
+  logic                              head_load;
+  logic                              requeue_to_ring;
+  logic                              incoming_to_head;
+  logic                              incoming_to_ring;
+  logic                              ring_pop;
+  logic [1:0]                        ring_writes;
+  slot_t                             first_write;
+  slot_t                             requeued_head;
+  logic [TICKET_W-1:0]               requeued_ticket;
+  slot_t [1:0]                       parity_bus;
+  logic                              head_clock;
+  logic                              ring_clock;
+  logic                              leave_pending;
+  logic [BANK_W-1:0]                 leave_bank;
+  logic [TICKET_W-1:0]               leave_ticket;
+  logic                              head_lower;
+  logic [TICKET_W-1:0]               head_settled;
+  logic [BANKS-1:0][TICKET_W-1:0]    ticket_count;
 
-  assign incoming = {miss, bank_of(miss.lookup.page), 1'b0, TICKET_W'(0)};
+  assign incoming = {miss, bank_of(miss.lookup.page), 1'b0};
 
   // a requeued head with nothing behind it stays where it is
   assign ring_empty = ring_count == '0;
@@ -84,10 +91,11 @@ module ktrq_miss_queue
   // the gate opens on registered state alone and the load decision, which
   // comes late out of the group-table compare, stays in the data path. an
   // enable that late would miss the gate's check, since the gate is clocked
-  // about 200 ps ahead of the flops it feeds.
+  // about 200 ps ahead of the flops it feeds. a head that stays takes the
+  // decrement of its ticket after a leave.
   ktrq_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (miss_valid || !ring_empty),
+    .enable      (miss_valid || !ring_empty || leave_pending),
     .test_enable (scan_en),
     .gated_clock (head_clock)
   );
@@ -97,6 +105,15 @@ module ktrq_miss_queue
       head_slot <= incoming;
     end else if (head_load) begin
       head_slot <= ring[read_pointer];
+    end
+  end
+
+  // a new miss has no ticket, so its ticket bits are left as they come
+  always_ff @(posedge head_clock) begin
+    if (head_load) begin
+      head_ticket <= ring_ticket[read_pointer];
+    end else begin
+      head_ticket <= head_settled;
     end
   end
 
@@ -128,18 +145,12 @@ module ktrq_miss_queue
     end
   end
 
-  // ring writes, the requeued head ahead of the new miss
-  logic [BANKS-1:0]                ticket_room;
-  logic [BANKS-1:0][TICKET_W-1:0]  next_ticket;
-
-  always_comb begin
-    requeued_head = head_slot;
-    if (!head_slot.requeued) begin
-      requeued_head.requeued = ticket_room[head_slot.bank];
-      requeued_head.ticket = next_ticket[head_slot.bank];
-    end
-  end
-
+  // ring writes, the requeued head ahead of the new miss. a requeued head
+  // always has a ticket: its own, or its bank's next one if it had none.
+  // both slots written in a cycle take the same ticket bits, which a new
+  // miss, having no ticket, never reads.
+  assign requeued_head = {head_slot.miss, head_slot.bank, 1'b1};
+  assign requeued_ticket = head_slot.requeued ? head_settled : ticket_count[head_slot.bank];
   assign first_write = requeue_to_ring ? requeued_head : incoming;
 
   always_comb begin
@@ -152,7 +163,8 @@ module ktrq_miss_queue
     end
   end
 
-  // one gate for the ring, opened whenever a write can come
+  // one gate for the ring, opened whenever a write can come. a ticket to
+  // decrement after a leave is always in the ring while the head is valid.
   ktrq_clock_gate u_ring_gate (
     .clk         (clk),
     .enable      (miss_valid || head_valid),
@@ -161,12 +173,15 @@ module ktrq_miss_queue
   );
 
   for (genvar slot = 0; slot < RING; slot++) begin : g_ring
-    logic  first_here;
-    logic  second_here;
-    slot_t stored;
+    logic                first_here;
+    logic                second_here;
+    logic                lower;
+    slot_t               stored;
+    logic [TICKET_W-1:0] stored_ticket;
 
     assign first_here = ring_writes != '0 && write_pointer == POINTER_W'(slot);
     assign second_here = ring_writes == 2'd2 && second_pointer == POINTER_W'(slot);
+    assign lower = leave_pending && stored.requeued && stored.bank == leave_bank && stored_ticket > leave_ticket;
 
     always_ff @(posedge ring_clock) begin
       if (first_here || second_here) begin
@@ -174,56 +189,69 @@ module ktrq_miss_queue
       end
     end
 
+    always_ff @(posedge ring_clock) begin
+      if (first_here || second_here) begin
+        stored_ticket <= requeued_ticket;
+      end else if (lower) begin
+        stored_ticket <= stored_ticket - 1'b1;
+      end
+    end
+
     assign ring[slot] = stored;
+    assign ring_ticket[slot] = stored_ticket - TICKET_W'(lower);
   end
 
   assign miss_queue_free = 5'(MISS_DEPTH) - 5'(ring_count) - 5'(head_valid);
   assign queue_empty = !head_valid;
 
   // requeue tickets per bank
-  // A miss takes its bank's next ticket when it first goes back to the tail,
-  // and only the oldest live ticket may take the held slot or a free entry,
-  // because turning round the ring loses the order of the requeued misses.
-  // A miss without a ticket goes round too while its bank has live tickets.
-  logic [BANKS-1:0]               tickets_live;
-  logic [BANKS-1:0][TICKET_W-1:0] oldest_ticket;
+  // A miss takes a ticket when it first goes back to the tail: the number of
+  // misses of its bank that hold one. Only the miss with ticket 0 may take the
+  // held slot or a free entry, because turning round the ring loses the order
+  // of the requeued misses, and a miss without a ticket goes round too while
+  // its bank has tickets. When a miss with a ticket leaves the queue (held
+  // slot, allocation, merge or late hit), every ticket of its bank above its
+  // own is decremented at the next edge and read one less until then. So a
+  // bank's tickets are 0 up to its count less one, in the order the misses
+  // first went round, and a ticket is never refused.
+  assign head_lower = leave_pending && head_slot.requeued && head_slot.bank == leave_bank && head_ticket > leave_ticket;
+  assign head_settled = head_ticket - TICKET_W'(head_lower);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leave_pending <= 1'b0;
+    end else begin
+      leave_pending <= (head_pop || head_hold) && head_slot.requeued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leave_bank <= head_slot.bank;
+    leave_ticket <= head_settled;
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_ticket
     logic                head_here;
     logic                marking;
     logic                leaving;
-    logic                advance_oldest;
-    logic [TICKETS-1:0]  live;
-    logic [TICKET_W-1:0] next;
-    logic [TICKET_W-1:0] oldest;
+    logic [TICKET_W-1:0] count;
 
     assign head_here = head_slot.bank == BANK_W'(bank);
-    assign marking = head_here && requeue_to_ring && !head_slot.requeued && ticket_room[bank];
+    assign marking = head_here && requeue_to_ring && !head_slot.requeued;
     assign leaving = head_here && (head_pop || head_hold) && head_slot.requeued;
-
-    // Tickets left behind by misses that merged or hit late are stepped over
-    // one a cycle. A ticket is not given out while it could alias the oldest.
-    assign advance_oldest = (leaving && head_slot.ticket == oldest) || (!live[oldest] && oldest != next);
-    assign ticket_room[bank] = next + 1'b1 != oldest;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        live <= '0;
-        next <= '0;
-        oldest <= '0;
+        count <= '0;
       end else begin
-        live <= (live | (TICKETS'(marking) << next)) & ~(TICKETS'(leaving) << head_slot.ticket);
-        next <= next + TICKET_W'(marking);
-        oldest <= oldest + TICKET_W'(advance_oldest);
+        count <= count + TICKET_W'(marking) - TICKET_W'(leaving);
       end
     end
 
-    assign tickets_live[bank] = live != '0;
-    assign next_ticket[bank] = next;
-    assign oldest_ticket[bank] = oldest;
+    assign ticket_count[bank] = count;
   end
 
-  assign head_yields = head_slot.requeued ? head_slot.ticket != oldest_ticket[head_slot.bank] : tickets_live[head_slot.bank];
+  assign head_yields = head_slot.requeued ? head_settled != '0 : ticket_count[head_slot.bank] != '0;
 
   // held slots, one per bank
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_held

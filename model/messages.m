@@ -9,7 +9,6 @@ const
   HIT_DEPTH: 1;
   MISS_CLASS: 1;
   REFILL_DEPTH: 2;
-  TICKETS: 3;
 
 type
   page_t: 0..PAGES-1;
@@ -21,7 +20,7 @@ type
   version_t: 0..1;
   credit_t: 0..15;
   count_t: 0..PENDING;
-  ticket_t: 0..TICKETS-1;
+  ticket_t: 0..MISS_DEPTH-1;
   age_t: 0..MISS_DEPTH-1;
   group_state_t: enum { FREE, WAIT, WALK, READY, DRAIN, DONE };
 
@@ -45,13 +44,6 @@ type
     ticket: ticket_t;
     -- checking only: the number of older misses in the queue
     age: age_t;
-  end;
-
-  -- ticket numbers count from the bank's oldest-ticket pointer, which is
-  -- therefore always 0
-  ticket_bank_t: record
-    live: array [ticket_t] of boolean;
-    next: ticket_t;
   end;
 
   held_t: record
@@ -115,7 +107,8 @@ var
   round_robin: way_t;
   miss_queue: array [0..MISS_DEPTH-1] of miss_t;
   miss_count: 0..MISS_DEPTH;
-  tickets: array [group_t] of ticket_bank_t;
+  -- the misses of each bank that hold a ticket, so also its next ticket
+  tickets: array [group_t] of 0..MISS_DEPTH;
   held: array [group_t] of held_t;
   groups: array [group_t] of group_entry_t;
   newest_group: group_t;
@@ -222,7 +215,7 @@ begin
           endif;
         endif;
       end;
-      if holders != (tickets[b].live[t] ? 1 : 0) | (tickets[b].live[t] & t >= tickets[b].next) then
+      if holders != (t < tickets[b] ? 1 : 0) then
         return false;
       endif;
     end;
@@ -241,12 +234,32 @@ begin
   return true;
 end;
 
+-- of two misses of one bank, the one with a ticket is older than one without,
+-- and of two with tickets the older has the lower ticket
+function tickets_in_age_order(): boolean;
+begin
+  for i: 0..MISS_DEPTH-1 do
+    for j: 0..MISS_DEPTH-1 do
+      if i < miss_count & j < miss_count & i != j
+         & bank_of(miss_queue[i].page) = bank_of(miss_queue[j].page) & miss_queue[i].ticketed then
+        if !miss_queue[j].ticketed & miss_queue[i].age > miss_queue[j].age then
+          return false;
+        endif;
+        if miss_queue[j].ticketed & (miss_queue[i].ticket < miss_queue[j].ticket) != (miss_queue[i].age < miss_queue[j].age) then
+          return false;
+        endif;
+      endif;
+    end;
+  end;
+  return true;
+end;
+
 function yields(m: miss_t): boolean;
 begin
   if m.ticketed then
     return m.ticket != 0;
   endif;
-  return exists t: ticket_t do tickets[bank_of(m.page)].live[t] end;
+  return tickets[bank_of(m.page)] != 0;
 end;
 
 -- the head must not take its bank's held slot or free entry past an older
@@ -323,41 +336,32 @@ begin
   miss_count := miss_count - 1;
 end;
 
-procedure step_oldest(b: group_t);
-begin
-  for t: 0..TICKETS-2 do
-    tickets[b].live[t] := tickets[b].live[t+1];
-  end;
-  tickets[b].live[TICKETS-1] := false;
-  tickets[b].next := tickets[b].next - 1;
-  for i: 0..MISS_DEPTH-1 do
-    if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
-      assert miss_queue[i].ticket > 0 "oldest-ticket pointer passes a live ticket";
-      miss_queue[i].ticket := miss_queue[i].ticket - 1;
-    endif;
-  end;
-end;
-
--- the head leaves the queue and its ticket dies. The oldest-ticket pointer
--- steps over every dead ticket at once here, because a step taken later as a
--- rule of its own roughly doubles the states.
+-- the head leaves the queue. If it holds a ticket, every higher ticket of its
+-- bank is lowered by one, so the bank's tickets stay 0 to its count less one.
+-- The RTL lowers them at the next edge and reads them one less until then,
+-- which this atomic step does not tell apart (the pipeline model does).
 procedure leave_miss();
-var b: group_t; age: age_t;
+var b: group_t; age: age_t; ticketed: boolean; ticket: ticket_t;
 begin
   b := bank_of(miss_queue[0].page);
   age := miss_queue[0].age;
-  if miss_queue[0].ticketed then
-    tickets[b].live[miss_queue[0].ticket] := false;
+  ticketed := miss_queue[0].ticketed;
+  undefine ticket;
+  if ticketed then
+    ticket := miss_queue[0].ticket;
+    tickets[b] := tickets[b] - 1;
   endif;
   pop_miss();
   for i: 0..MISS_DEPTH-1 do
-    if i < miss_count & miss_queue[i].age > age then
-      miss_queue[i].age := miss_queue[i].age - 1;
-    endif;
-  end;
-  for t: ticket_t do
-    if tickets[b].next > 0 & !tickets[b].live[0] then
-      step_oldest(b);
+    if i < miss_count then
+      if miss_queue[i].age > age then
+        miss_queue[i].age := miss_queue[i].age - 1;
+      endif;
+      if ticketed & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
+        if miss_queue[i].ticket > ticket then
+          miss_queue[i].ticket := miss_queue[i].ticket - 1;
+        endif;
+      endif;
     endif;
   end;
 end;
@@ -400,10 +404,7 @@ begin
   end;
   miss_count := 0;
   for g: group_t do
-    for t: ticket_t do
-      tickets[g].live[t] := false;
-    end;
-    tickets[g].next := 0;
+    tickets[g] := 0;
     held[g].valid := false;
     undefine held[g].page;
     undefine held[g].tag;
@@ -585,9 +586,11 @@ end;
 -- a miss that needs the held slot while it is taken goes back to the tail
 -- and counts as a fresh lookup, because waiting at the head would keep every
 -- DONE group of the bank from being freed. A miss goes round as well while a
--- miss of its bank holds an older ticket, so the oldest blocked miss is the
+-- miss of its bank holds a lower ticket, so the oldest blocked miss is the
 -- one that finds the held slot empty. A lone miss stays at the head and
--- takes no ticket.
+-- takes no ticket. The next ticket is the bank's count of tickets, which is
+-- below the queue's size while the miss itself holds none, so it is never
+-- refused.
 rule "requeue miss"
   miss_count > 0
   & (held[bank_of(miss_queue[0].page)].valid | yields(miss_queue[0]))
@@ -601,11 +604,11 @@ begin
   for g: group_t do
     m.stale[g] := false;
   end;
-  if !m.ticketed & miss_count > 1 & tickets[b].next < TICKETS-1 then
+  if !m.ticketed & miss_count > 1 then
+    assert tickets[b] < MISS_DEPTH "ticket refused";
     m.ticketed := true;
-    m.ticket := tickets[b].next;
-    tickets[b].live[tickets[b].next] := true;
-    tickets[b].next := tickets[b].next + 1;
+    m.ticket := tickets[b];
+    tickets[b] := tickets[b] + 1;
   endif;
   pop_miss();
   miss_queue[miss_count] := m;
@@ -887,8 +890,11 @@ invariant "no walk for a page the TLB holds"
 invariant "every used entry on exactly one list"
   lists_consistent();
 
-invariant "every live ticket held by one miss of its bank, ages distinct"
+invariant "tickets of each bank 0 to its count less one, one miss each; ages distinct"
   tickets_consistent();
+
+invariant "tickets in age order within each bank"
+  tickets_in_age_order();
 
 invariant "credits and walks within the walker's slots"
   walk_enable & walker_sees_enable ->

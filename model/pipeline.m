@@ -11,7 +11,6 @@ const
   REFILL_DEPTH: 2;
   VERSIONS: 2;
   SEQ: 4;
-  TICKETS: 4;
 
 type
   page_t: 0..PAGES-1;
@@ -22,7 +21,7 @@ type
   version_t: 0..VERSIONS-1;
   distance_t: 0..SEQ-1;
   count_t: 0..PENDING;
-  ticket_t: 0..TICKETS-1;
+  ticket_t: 0..MISS_DEPTH-1;
   age_t: 0..MISS_DEPTH-1;
   group_state_t: enum { FREE, WAIT, WALK, READY, DRAIN, DONE };
 
@@ -51,11 +50,12 @@ type
     age: age_t;
   end;
 
-  -- ticket numbers count from the bank's oldest-ticket pointer, which is
-  -- therefore always 0
-  ticket_bank_t: record
-    live: array [ticket_t] of boolean;
-    next: ticket_t;
+  -- the last edge's leave of a miss with a ticket, whose bank's higher tickets
+  -- are read one less in this cycle and lowered at its end
+  leave_t: record
+    valid: boolean;
+    bank: group_t;
+    ticket: ticket_t;
   end;
 
   held_t: record
@@ -117,7 +117,9 @@ var
   round_robin: way_t;
   miss_queue: array [0..MISS_DEPTH-1] of miss_t;
   miss_count: 0..MISS_DEPTH;
-  tickets: array [group_t] of ticket_bank_t;
+  -- the misses of each bank that hold a ticket, so also its next ticket
+  tickets: array [group_t] of 0..MISS_DEPTH;
+  leave: leave_t;
   held: array [group_t] of held_t;
   groups: array [group_t] of group_entry_t;
   newest_group: group_t;
@@ -203,6 +205,15 @@ begin
   return true;
 end;
 
+-- a ticket as it is read in this cycle
+function settled(m: miss_t; l: leave_t): ticket_t;
+begin
+  if l.valid & m.ticketed & bank_of(m.page) = l.bank & m.ticket > l.ticket then
+    return m.ticket - 1;
+  endif;
+  return m.ticket;
+end;
+
 function tickets_consistent(): boolean;
 var holders: 0..MISS_DEPTH; ages: 0..MISS_DEPTH;
 begin
@@ -211,12 +222,12 @@ begin
       holders := 0;
       for i: 0..MISS_DEPTH-1 do
         if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
-          if miss_queue[i].ticket = t then
+          if settled(miss_queue[i], leave) = t then
             holders := holders + 1;
           endif;
         endif;
       end;
-      if holders != (tickets[b].live[t] ? 1 : 0) | (tickets[b].live[t] & t >= tickets[b].next) then
+      if holders != (t < tickets[b] ? 1 : 0) then
         return false;
       endif;
     end;
@@ -235,12 +246,34 @@ begin
   return true;
 end;
 
-function yields(m: miss_t; bank: ticket_bank_t): boolean;
+-- of two misses of one bank, the one with a ticket is older than one without,
+-- and of two with tickets the older has the lower ticket
+function tickets_in_age_order(): boolean;
+begin
+  for i: 0..MISS_DEPTH-1 do
+    for j: 0..MISS_DEPTH-1 do
+      if i < miss_count & j < miss_count & i != j
+         & bank_of(miss_queue[i].page) = bank_of(miss_queue[j].page) & miss_queue[i].ticketed then
+        if !miss_queue[j].ticketed & miss_queue[i].age > miss_queue[j].age then
+          return false;
+        endif;
+        if miss_queue[j].ticketed
+           & (settled(miss_queue[i], leave) < settled(miss_queue[j], leave)) != (miss_queue[i].age < miss_queue[j].age) then
+          return false;
+        endif;
+      endif;
+    end;
+  end;
+  return true;
+end;
+
+-- the head's ticket is already settled
+function yields(m: miss_t; count: 0..MISS_DEPTH): boolean;
 begin
   if m.ticketed then
     return m.ticket != 0;
   endif;
-  return exists t: ticket_t do bank.live[t] end;
+  return count != 0;
 end;
 
 -- a miss that takes its bank's held slot or free entry must not pass an older
@@ -260,21 +293,6 @@ begin
     endif;
   end;
   return false;
-end;
-
-procedure step_oldest(b: group_t);
-begin
-  for t: 0..TICKETS-2 do
-    tickets[b].live[t] := tickets[b].live[t+1];
-  end;
-  tickets[b].live[TICKETS-1] := false;
-  tickets[b].next := tickets[b].next - 1;
-  for i: 0..MISS_DEPTH-1 do
-    if i < miss_count & bank_of(miss_queue[i].page) = b & miss_queue[i].ticketed then
-      assert miss_queue[i].ticket > 0 "oldest-ticket pointer passes a live ticket";
-      miss_queue[i].ticket := miss_queue[i].ticket - 1;
-    endif;
-  end;
 end;
 
 procedure clear_miss(var m: miss_t);
@@ -317,8 +335,7 @@ var
   o_walker_busy: boolean;
   o_walker_page: page_t;
   o_credits: 0..SLOTS;
-  o_tickets: array [group_t] of ticket_bank_t;
-  leaving_oldest: boolean;
+  o_tickets: array [group_t] of 0..MISS_DEPTH;
   keep_slot: boolean;
   wanted: boolean;
   miss_popped: boolean;
@@ -357,7 +374,17 @@ begin
   endif;
   o_credits := credits;
   o_tickets := tickets;
-  leaving_oldest := false;
+  -- every ticket is read as settled by the last edge's leave, and is stored
+  -- so at this edge, unless its miss is written again; a requeued head is
+  -- written with the settled ticket
+  for i: 0..MISS_DEPTH-1 do
+    if i < miss_count & miss_queue[i].ticketed then
+      miss_queue[i].ticket := settled(miss_queue[i], leave);
+    endif;
+  end;
+  leave.valid := false;
+  undefine leave.bank;
+  undefine leave.ticket;
   miss_popped := false;
   undefine head;
   requeue := false;
@@ -455,7 +482,7 @@ begin
           pops := 1;
         endif;
       endif;
-    -- only the holder of the oldest live ticket may go on
+    -- only the holder of ticket 0 may go on
     elsif o_held[b].valid | yields(head, o_tickets[b]) then
       requeue := true;
       pops := 1;
@@ -499,21 +526,27 @@ begin
     end;
   endif;
 
-  -- the first requeue takes the bank's next ticket, unless the head stays
-  -- because nothing is behind it; a head leaving by pop or hold frees its own
+  -- the first requeue takes the bank's count as its ticket, unless the head
+  -- stays because nothing is behind it; the count is below the queue's size
+  -- while the head holds no ticket, so no ticket is refused. A head leaving
+  -- by pop or hold with a ticket lowers the count at this edge, and the
+  -- bank's higher tickets are read one less in the next cycle and lowered at
+  -- its end.
   if requeue then
-    if !head.ticketed & o_miss_count > 1 & o_tickets[b].next < TICKETS-1 then
+    if !head.ticketed & o_miss_count > 1 then
+      assert o_tickets[b] < MISS_DEPTH "ticket refused";
       head.ticketed := true;
-      head.ticket := o_tickets[b].next;
-      tickets[b].live[o_tickets[b].next] := true;
-      tickets[b].next := o_tickets[b].next + 1;
+      head.ticket := o_tickets[b];
+      tickets[b] := o_tickets[b] + 1;
     endif;
     miss_queue[miss_count] := head;
     miss_count := miss_count + 1;
   elsif pops = 1 then
     if head.ticketed then
-      tickets[b].live[head.ticket] := false;
-      leaving_oldest := head.ticket = 0;
+      tickets[b] := o_tickets[b] - 1;
+      leave.valid := true;
+      leave.bank := b;
+      leave.ticket := head.ticket;
     endif;
     for i: 0..MISS_DEPTH-1 do
       if i < miss_count & miss_queue[i].age > head.age then
@@ -541,14 +574,6 @@ begin
     endif;
   endif;
   stage_s := stage_r;
-
-  -- oldest-ticket pointer: past the oldest ticket as it leaves, else over one
-  -- dead ticket a cycle
-  for h: group_t do
-    if (leaving_oldest & h = b) | (!o_tickets[h].live[0] & o_tickets[h].next != 0) then
-      step_oldest(h);
-    endif;
-  end;
 
   -- record the write number one edge after the refill, once every lookup that
   -- read before the write has left the result register
@@ -817,10 +842,7 @@ startstate
   end;
   miss_count := 0;
   for g: group_t do
-    for t: ticket_t do
-      tickets[g].live[t] := false;
-    end;
-    tickets[g].next := 0;
+    tickets[g] := 0;
     held[g].valid := false;
     clear_miss(held[g].miss);
     undefine groups[g];
@@ -830,6 +852,9 @@ startstate
     groups[g].recorded := false;
     groups[g].passed := false;
   end;
+  leave.valid := false;
+  undefine leave.bank;
+  undefine leave.ticket;
   newest_group := 0;
   oldest_woken := 0;
   for e: entry_t do
@@ -906,8 +931,11 @@ invariant "no walk for a page the TLB holds"
 invariant "every used entry on exactly one list"
   lists_consistent();
 
-invariant "every live ticket held by one miss of its bank, ages distinct"
+invariant "tickets of each bank 0 to its count less one, one miss each; ages distinct"
   tickets_consistent();
+
+invariant "tickets in age order within each bank"
+  tickets_in_age_order();
 
 invariant "walks within the walker's slots"
   credits + (walker_busy ? 1 : 0) = SLOTS;

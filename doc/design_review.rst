@@ -454,9 +454,9 @@ the review found four more (RV-15 to RV-18).
        went to whichever miss of the bank next reached the head of the
        ring, and a miss written back goes behind misses accepted after it.
      - high
-     - Per-bank tickets: a miss takes its bank's next ticket when first
-       written back, and only the oldest live ticket may take the held slot
-       or allocate (doc/specification.rst, Miss path). A per-bank mark
+     - Per-bank tickets: a miss takes a ticket when first written back, and
+       only the miss with its bank's ticket 0 may take the held slot or
+       allocate (doc/specification.rst, Miss path). A per-bank mark
        alone was not enough: the ring turns, so the marked miss at the head
        when the slot frees is not the oldest.
      - ``test=bank`` (full-bank stream at walker latency 6 and 18, every
@@ -511,16 +511,25 @@ the review found four more (RV-15 to RV-18).
        never by a tag.
      - the README's release table
    * - RV-15
-     - Ticket refusal reorders a bank. A ticket is refused while it would
-       equal the oldest-ticket pointer. If fifteen ticketed misses of a bank
-       merge while its oldest miss waits, a refused older miss can be
-       passed by a younger one that reaches the head after the pointer has
-       moved and takes a ticket first.
-     - low
-     - None in this release. Each miss is still served within a bound, and
-       the case needs fifteen merges of written-back misses of one bank
-       while its oldest waits. The specification states the limit.
-     - listed as a known limit (doc/specification.rst, Miss path)
+     - Ticket refusal reorders a bank. With a ticket refused while it would
+       equal the oldest-ticket pointer, the tickets of written-back misses
+       that merge or hit late stay between that pointer and the next ticket
+       while an older ticket lives. A refused miss goes round without a
+       ticket, and a younger miss that reaches the head first takes an
+       earlier ticket and the freed entry. With the held page's ten copies
+       written back and merged, and a new page of the bank offered every 3
+       to 7 cycles, 15 of 24 variants walk a pair of pages out of
+       acceptance order on RTL 229bef8.
+     - medium
+     - A miss's ticket is the number of misses of its bank that hold one,
+       and every higher ticket of its bank is lowered by one when a ticketed
+       miss leaves, so the tickets are 0 to the count less one and one is
+       never refused (doc/specification.rst, Miss path).
+     - order of a full bank after merged write-backs (testbench task
+       ``merged_writeback_order``: the held page's copies written back and
+       merged, then new pages of the bank, which walk in acceptance order);
+       the protocol models' order assertion and their invariants that each
+       bank's tickets are 0 to its count less one and follow age
    * - RV-16
      - The drain's kept slot holds only if the drain and a late hit decide
        on the same count. With a registered ``issue_room``, the late hit

@@ -20,18 +20,20 @@ Message model
    DRAIN and DONE, pending entries and their lists, the walk port with credits
    and ``walk_enable``, the walker's slots, the fill port, the refill queue,
    the hit and miss classes, and one reset of the block at any point. Each
-   miss carries its ticket, and each bank its live tickets and next ticket. A
-   message that the receiving state does not expect stops the check: a fill
-   that matches no walking group, a walk without a free walker slot, a credit
-   beyond the walker's slots, a response for a tag that is not outstanding.
+   miss carries its ticket, and each bank the number of its misses that hold
+   one. A message that the receiving state does not expect stops the check:
+   a fill that matches no walking group, a walk without a free walker slot, a
+   credit beyond the walker's slots, a response for a tag that is not
+   outstanding.
 
 Pipeline model
    The decode stage (SRAM read sampled at its end), the read stage with the
    hit or miss decision and the refill-way choice, the result register that
    every lookup passes before the hit class or the miss queue, the miss queue
-   with the ticket of each miss and the live tickets and next ticket of each
-   bank, the held slots, the group-table compare of one miss per cycle, the pending free
-   map with its next-free index, the payload and link words, the fill compare,
+   with the ticket of each miss, the number of ticketed misses of each bank
+   and the registered leave of a ticketed miss, the held slots, the
+   group-table compare of one miss per cycle, the pending free map with its
+   next-free index, the payload and link words, the fill compare,
    the walk register, the refill queue and TLB write, the drain with its read
    register, the miss class, the hit class and the output register, and the
    write and pass numbers with the recorded number and passed flag of each
@@ -77,9 +79,9 @@ Sizes
    * - sequence numbers (write, pass, recorded)
      - none
      - 2 bits
-   * - tickets per bank
+   * - tickets per bank (the miss queue's size)
+     - 2
      - 3
-     - 4
 
 Two pages in one bank are needed for the held slot, and four tags are needed
 for a lookup that read the TLB before a refill to reach the group table after
@@ -87,16 +89,16 @@ that group has drained. With three tags the pipeline model cannot build that
 case and passes its safety checks even with the write number recorded at the
 refill write itself.
 
-Each bank has one ticket more than the miss queue has entries, as in the
-RTL (sixteen for fifteen entries). Every live ticket belongs to a miss in the
-queue, so a ticket is refused only when dead tickets, left by misses that
-merged or hit late, lie between the oldest-ticket pointer and the next ticket.
-The models keep each ticket as its distance from the bank's oldest-ticket
-pointer, so the pointer is always 0 and adds no states. The pipeline model
-steps the pointer over one dead ticket a cycle, as the RTL does. The message
-model steps over every dead ticket at once, because a step of its own
-doubles its states, and with two queue entries it cannot reach a refusal that
-reorders misses. Refusal is checked in the variants under Results.
+A miss's ticket is the number of ticketed misses of its bank that are older,
+as in the RTL. When a ticketed miss leaves, every higher ticket of its bank
+is lowered by one, so the tickets of a bank are always 0 to its count less
+one, and the miss that takes a ticket, holding none itself, gets one below
+the queue's size. Both models assert that no ticket is refused. The message
+model lowers the tickets in the step in which the miss leaves. The pipeline
+model registers the leave, as the RTL does: in the next cycle the bank's
+higher tickets are read one less, a requeued head is written with its
+lowered ticket, and the stored tickets are lowered at the end of that
+cycle.
 
 The 2-bit numbers are the narrowest that exceed the 3-entry miss queue, so
 the pass number wraps within a few misses. The model keeps each group's
@@ -126,8 +128,11 @@ Properties
        group, and it reads a group's entries in append order (a wrong link
        read reaches a free or foreign entry and fails the data check); a miss
        that takes its bank's held slot or free entry passes no older miss of
-       that bank that waits for one with another page; every live ticket is
-       held by exactly one miss of its bank and lies below the next ticket
+       that bank that waits for one with another page; each bank's tickets,
+       as they are read, are 0 to its count less one, one miss each, and
+       follow age: a miss with a ticket is older than every miss of its bank
+       without one, and of two with tickets the older has the lower; no
+       ticket is refused
    * - deadlock
      - no reachable state without progress (rumur stuttering check), and from
        every reachable state a state with no request outstanding can be reached
@@ -220,20 +225,20 @@ The plan left the following open. Each is the rule both models check.
      - A miss that matches no group of its bank is requeued at the tail of
        the miss queue in its compare cycle when the bank's held slot is taken
        or when it yields to a ticket. A miss with a ticket yields unless its
-       ticket is the bank's oldest, and a miss without one yields while its
-       bank has a live ticket. Otherwise it takes the held slot if the bank
-       is full, or allocates. Waiting at the head deadlocks (see below). The
-       first requeue gives the miss its bank's next ticket, except when
-       nothing is behind it (the miss then stays at the head) or when the
-       ticket would equal the oldest-ticket pointer. The ticket dies when the
-       miss leaves by the held slot, an allocation, a merge or a late hit.
-       The pointer moves in the same cycle when the oldest ticket dies, and
-       otherwise steps over one dead ticket a cycle. The queue takes up to
-       two writes in a cycle, the requeued miss first, and its occupancy does
-       not change. A count of requeued misses per bank is not enough, because
-       a younger requeued miss can reach the head first once the held slot
-       empties. The message model with four pages in bank 0 found this in
-       61,626 states.
+       ticket is 0, and a miss without one yields while its bank has a
+       ticketed miss. Otherwise it takes the held slot if the bank is full,
+       or allocates. Waiting at the head deadlocks (see below). The first
+       requeue gives the miss a ticket, the number of its bank's ticketed
+       misses, except when nothing is behind it (the miss then stays at the
+       head). When the miss leaves by the held slot, an allocation, a merge
+       or a late hit, every higher ticket of its bank is lowered by one; in
+       the pipeline model, as in the RTL, they are read one less in the next
+       cycle and lowered at its end. The queue takes up to two writes in a
+       cycle, the requeued miss first, and its occupancy does not change. A
+       count of requeued misses per bank is not enough, because a younger
+       requeued miss can reach the head first once the held slot empties.
+       The message model with four pages in bank 0 found this in 61,626
+       states (``tests/cases/model_held_oldest.txt``).
    * - which lookups keep a DONE group
      - Every write into the miss queue, from the result register or a
        requeue, takes the next write number, and every miss leaving the
@@ -308,6 +313,16 @@ Counterexamples
        (assertion ``allocation for a page the TLB holds``, 19 steps, found in
        about 1 s).
      - record the number one edge after the refill write
+   * - ``tests/cases/model_refused_ticket.txt``
+     - Under the ticket rule of RTL 229bef8, in a variant of the message
+       model with two tickets a bank, a three-entry queue and four pages in
+       bank 0: a copy of the held page holds the bank's one free ticket, so
+       an older miss of another page is refused one and goes round behind a
+       younger miss. The held miss allocates, the copy merges and its ticket
+       dies, and the younger miss finds no live ticket and takes the held
+       slot first (assertion ``held slot taken past an older miss``, 60,842
+       states).
+     - dense tickets, never refused (Decisions)
 
 Results
 -------
@@ -353,30 +368,25 @@ and merges into its group once the held miss allocates. It is run on variants
 of the message model with four tags and four pages, all in bank 0, built from
 the model by its constants and ``bank_of`` alone. At that size it fails with a
 count of requeued misses per bank in place of the tickets (Decisions). With
-tickets the variant ran past 300 s (7.2 million states without an error). With
-the reset and one TLB way taken out, it finds no error, deadlock or liveness
-failure in 5,079,068 states, but its liveness proof does not end within
-300 s, so the liveness property was dropped for the run recorded here (207 s).
+the reset and one TLB way taken out and the liveness property dropped, the
+variant of the present model finds no error or deadlock in 4,768,076 states
+(196 s), and with a three-entry queue in 16,210,272 states (974 s).
 
-At the sizes of this commit no ticket is ever refused, because both models
-with a stop at the first refusal explore their whole state space. A ticket is
-refused within about 1,200 states in both models once they have two tickets
-per bank. The pipeline model with two tickets passes all its
-checks (807,468 states, 117 s), since it has only two pages in bank 0. The
-message model with two tickets, a three-entry miss queue, four pages in
-bank 0, no reset and one TLB way fails the order check in 19,956 states. The
-group of page 2 is DONE, the miss of tag 1 for page 1 is held, and the miss of
-tag 2 for page 1 holds the bank's only ticket. The miss of tag 3 for page 0,
-accepted before the miss of tag 0 for page 3, is refused a ticket and goes
-round behind it. The held miss then allocates, the tag 2 miss merges into its
-group and its ticket dies, and the tag 0 miss, which now finds no live ticket,
-takes the held slot ahead of the older page 0 miss. The RTL has this weakness
-once sixteen tickets span a bank's pointer, as the specification states.
+Both models reach a lowered ticket: the message model lowers one within
+36,820 states and the pipeline model reads one lowered after a leave within
+58,852. The ticket rule of RTL 229bef8, which refused a ticket that would
+equal its bank's oldest-ticket pointer, needs more misses than the models
+hold to refuse one with a ticket more than the queue has places: its models
+pass all checks at these sizes (2,288,180 and 808,358 states), the age-order
+invariant included. With two tickets a bank, a three-entry queue, four pages
+in bank 0, no reset and one TLB way, that rule fails the order assertion of
+the message model in 60,842 states (``tests/cases/model_refused_ticket.txt``,
+under Counterexamples).
 
 The table gives the ``make model`` run of the models of this commit (rumur
-2025.02.02, two threads on cores 13 and 14). Both models report no error,
+2025.02.02, two threads on cores 0 and 1). Both models report no error,
 deadlock or liveness failure. The times are those printed by each verifier, and
-the whole target took 4 min 42 s with the two rumur and gcc builds.
+the whole target took 5 min 16 s with the two rumur and gcc builds.
 
 .. list-table::
    :header-rows: 1
@@ -387,14 +397,14 @@ the whole target took 4 min 42 s with the two rumur and gcc builds.
      - time
      - result
    * - message model
-     - 2,288,180
-     - 13,264,767
-     - 150 s
+     - 2,196,920
+     - 12,661,429
+     - 159 s
      - no error found
    * - pipeline model
-     - 808,358
-     - 7,057,892
-     - 122 s
+     - 810,276
+     - 7,069,332
+     - 142 s
      - no error found
 
 Not modelled

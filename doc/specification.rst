@@ -124,25 +124,26 @@ group table allocates at most one entry a cycle, and the held miss wins it.
 A miss that matches no group is written back at the tail of the miss queue in
 its compare cycle, and compared again later, while its bank's held slot is
 taken or while an older miss of its bank waits. The first time a miss is
-written back it takes the next of its bank's sixteen tickets, and the ticket
-stays live until the miss leaves the queue by any route (held slot,
-allocation, merge or late hit). Only the miss with its bank's oldest live
-ticket may take the held slot or allocate, and a miss without a ticket is
-written back whenever its bank has a live ticket. Misses without a ticket
-reach the head in the order they were accepted and take their tickets in
-that order, so the oldest blocked miss of a bank takes the bank's next freed
-entry through the held slot. The order in the ring cannot stand in for the
-tickets, because a written-back miss goes behind misses accepted after it.
+written back it takes a ticket: the number of misses of its bank in the queue
+that hold one. The ticket stays with the miss until it leaves the queue by any
+route (held slot, allocation, merge or late hit), and then every higher ticket
+of its bank is lowered by one. A bank's tickets are therefore always 0 up to
+the number of its ticketed misses less one, in the order in which the misses
+were first written back. Only the miss with ticket 0 may take the held slot or
+allocate, and a miss without a ticket is written back whenever its bank has a
+miss with a ticket. Misses without a ticket reach the head in the order they
+were accepted and take their tickets in that order, so the oldest blocked miss
+of a bank takes the bank's next freed entry through the held slot. The order
+in the ring cannot stand in for the tickets, because a written-back miss goes
+behind misses accepted after it.
 
-A miss that leaves by a merge or a late hit can leave a gap in the tickets,
-which the bank's oldest-ticket pointer steps over at one ticket a cycle. A
-ticket is not given out while it would equal the oldest-ticket pointer, and
-the miss then goes round once more without a ticket. A younger miss that
-reaches the head after the pointer has moved on can take a ticket first, so
-the order holds only while a bank has fewer than sixteen tickets between its
-pointer and its next ticket. That takes fifteen or more misses of the bank
-that were written back and then merged while the oldest still waits. Each
-miss is still served within a bound.
+A ticket is never refused. The miss that takes one is in the queue without
+one, so at most fourteen others of its bank hold tickets, and its ticket is at
+most 14. The leave of a ticketed miss is registered, and the higher tickets of
+its bank, in the ring and in the head register, are lowered at the next edge.
+In the cycle between, they are read one less, so every decision of that cycle
+sees the lowered tickets. The lowering works from registered state alone, and
+the late compare decision only selects which registers load.
 
 The plan had a miss whose bank's held slot is taken wait at the head of the
 queue. The pipeline
@@ -728,5 +729,5 @@ no response or walk carries it. It stays, as the RTL is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 229bef8 (``rtl/`` unchanged since). After it, a change to the RTL needs a reason from a
+The RTL is frozen at commit 3af6e3d (``rtl/`` unchanged since). After it, a change to the RTL needs a reason from a
 report, a review or a failing test, written in its commit.

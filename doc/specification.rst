@@ -729,5 +729,5 @@ no response or walk carries it. It stays, as the RTL is frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3af6e3d (``rtl/`` unchanged since). After it, a change to the RTL needs a reason from a
+The RTL is frozen at commit 145664b (``rtl/`` unchanged since). After it, a change to the RTL needs a reason from a
 report, a review or a failing test, written in its commit.

@@ -33,9 +33,11 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
 
-# wide and long data nets, as at placement and global route
+# No design repair here: on the dense-ticket netlist, repair_design crashed in this session
+# (signal 11 in dbNetwork::findFlatDbNet, driver 28,000 of 49,000) whenever make ran with
+# another set of variables, and it mends only a few long nets, which global route's own
+# design repair splits anyway (runs/r29.rst).
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -max_wire_length $::env(FLOW_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # Setup with the delay cells barred. Each pass of this repair takes about 20 s at this size, so
 # it takes on the worst fifth of the endpoints, for at most 150 passes: run r2's unbounded repair

@@ -491,17 +491,17 @@ within 10.2% across fanout and span classes.
        their pins at gcell centres, and M6 over the macros reads about 0.82
        because M1 to M4 are blocked there
 
-The table was fitted on run r24 with capacitance unscaled, and fitted again on
-run r28, whose worst paths (``g_ticket.live`` to ``g_ring.stored``) cross the
-macro columns and read 6.0% slow with it (runs/correlation-r28.rst). On nets
-of 25 um and longer, capacitance by layer agrees with extraction (0.97 to
-1.01), so one factor is used rather than one per layer. Via resistance and the
-clock tree's wire RC are kept.
+Capacitance takes one factor for every layer, since on nets of 25 um and
+longer each layer agrees with extraction within 3% (0.97 to 1.01), and what
+reads high is the short nets and wire over the macros, which no layer factor
+follows (runs/correlation-r28.rst). Via resistance and the clock tree's wire
+RC are kept.
 
-On run r25, the first to repair with the table of run r24, every one of the 500 paths lies within 5% (mean
-+2.31%, worst +4.12%). The estimate stays 2.3% slow on average, from the
-short nets' capacitance, where run r23's table read 1.87% fast with seven
-paths beyond -5% on group-table entry 2.
+With the table of run r24, run r25 had every one of the 500 paths within 5%
+(mean +2.31%, worst +4.12%) and run r28 had 171 beyond (mean +3.64%, worst
++6.86%). On run r28's own databases the present table puts every one within
+5% (mean +1.22%, worst +4.41%). No finished run has yet repaired with it, so
+its figure on a final layout is not measured.
 
 .. list-table::
    :header-rows: 1

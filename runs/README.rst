@@ -421,6 +421,50 @@ and fill.
        of 500)
      - 51,343
      - 7,830 of cells (sign-off), die 30,158
+   * - r29
+     - 216b493, clean checkout, 12 threads
+     - tree stage: OpenROAD crashed in the design repair after the tree
+       (signal 11); continued after ``make cts`` to global route as a look
+       ahead, stopped in its setup repair (runs/r29.rst)
+     - +22.2 (detailed placement); +13.0 in global route's repair
+     - 0 (detailed placement)
+     - not read
+     - none
+     - not run
+     - not read
+     - not read
+   * - r30
+     - 216b493, clean checkout, 12 threads
+     - tree stage: the same crash at the same driver (runs/r29.rst)
+     - +22.2 (detailed placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - r31
+     - cca733a, a copy of r30's build that make ran again from synthesis,
+       12 threads
+     - tree stage with r29's make variables, past the crash point; stopped by
+       a 20-minute time-out in setup repair (runs/r29.rst)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - r32
+     - cca733a, clean checkout, 12 threads
+     - ECO's detailed route, stopped at 36 violations (runs/r32.rst)
+     - +36.3 (global route)
+     - 0 (global route, after repair)
+     - +10.5 (global route)
+     - 119, at the notch's inner corner
+     - 11 after detailed route, 36 in the ECO's route when stopped
+     - not read
+     - not read
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`, :doc:`correlation-r28`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`, :doc:`correlation-r28`, :doc:`r29`, :doc:`r32`.

@@ -9,17 +9,20 @@ with nine SRAM macros in an L-shaped outline around the walker's notch.
 
 ![layout of run r28, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r28/layout.png)
 
-The block is not signed off. Run r28, the run of release 1.2, gives SIGNOFF
-PASS with 28 checks, but route correlation, one of the project's own checks,
-fails on the same database, and the block counts as signed off only when the
-sign-off command and every own check pass on one run. Release 1.2's RTL,
-frozen at commit 229bef8, serves the misses of a full group-table bank
-through per-bank tickets that can still be refused, keeps a miss-class slot
-for the drain while late hits arrive, and holds a group's over-limit state
-past the 16-bit age wrap. Its flow keeps the notch's inner corner free of
-rows, builds the tree without dummy loads, reads the port budgets again on
-the parasitics of global route and of the ECO, and the ECO puts every clock
-cell back on the clock-cell list. [runs/r28.rst](runs/r28.rst) has the run.
+The block is not signed off. The last finished run, r28 (release 1.2),
+gives SIGNOFF PASS with 28 checks, but route correlation, one of the
+project's own checks, fails on the same database, and the block counts as
+signed off only when the sign-off command and every own check pass on one
+run. Main has moved on from release 1.2: the miss queue's requeue tickets
+are dense, so a miss of a full bank is never refused a ticket and the oldest
+takes the bank's next freed entry (RTL frozen at 145664b); the layer RC is
+fitted again on run r28 with its capacitance scaled; global route keeps the
+clock tree out of repair; the tree stage no longer runs design repair, which
+crashed OpenROAD on the new netlist (runs/r29.rst); and `make signoff` runs
+the own checks beside the sign-off command. Main's first run, r32 at
+cca733a, stopped in the ECO's detailed route with violations at the notch's
+inner corner and reached no GDS (runs/r32.rst), so main has no signed-off or
+measured layout. The figures below are release 1.2's.
 
 ## Releases
 
@@ -33,6 +36,31 @@ included. The repository has no tags.
 | 1.1 | 10389bd | r25, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of c392b41 | SIGNOFF PASS, 28 checks (runs/r25.rst). c392b41 holds run r23's `runs/signoff.csv`, so `make signoff` there fails the record check. 10389bd holds r25's and changes only documents and `runs/` after c392b41; `make signoff` was not run at 10389bd itself |
 | 1.2 | 1ca8614 | r28, `make signoff SIGNOFF_RECORD=--record` at 4a069fa, on the build that 4fc31d9 began from an empty folder (runs/r28.rst) | SIGNOFF PASS, 28 checks; route correlation fails, so not signed off. 1ca8614 adds r28's `runs/signoff.csv` and the pending list to 4a069fa. At 1ca8614, `signoff run signoff/kittiwake_trq.toml` on r28's build gave SIGNOFF PASS, 29 checks, record check included; `make signoff` from an empty build folder was not run at 1ca8614 itself, and its flow inputs are 4a069fa's |
 
+On main at 216b493 (RTL 145664b), `signoff run signoff/kittiwake_trq.toml
+--only lock,design,bench,coverage,mutants` passes: every bench run, 100% of
+lines and branches, 27 of 30 and 20 of 20 mutants with the same three
+survivors; `make bench-groups` passes all twelve runs at GROUPS 48; the new
+test `merged_writeback_order` fails 35 of its 60 variants on RTL 229bef8 and
+none on 145664b. `make model` finds no error in either protocol model.
+
+Open on main:
+
+- No finished layout of main's RTL and flow. Run r32 (cca733a) ended global
+  route with 119 overflowing crossings in the notch's gcells at its inner
+  corner and the detailed route with 11 violations there. The ECO routed the
+  block again and held at 36 violations until the run was stopped. Route
+  correlation with the new layer RC is measured only on run r28's databases
+  (0 of 500 beyond 5%). Both stand in `signoff/pending`.
+- In run r32 the head register of the miss queue is clocked up to 150 ps
+  after the ring registers it feeds, where a far bit got a twin leaf of its
+  own, and the tree stage inserted 1,595 hold buffers (397 in run r28),
+  1,116 of them on scan shift paths. The cause of the hold buffers was not
+  measured.
+- The tree stage's design repair is left out because OpenROAD crashed in it
+  (signal 11 in `dbNetwork::findFlatDbNet`) whenever make passed another set
+  of variables; the crash itself was not traced.
+- doc/integration.rst still gives run r28's figures.
+
 Open in release 1.2:
 
 - Route correlation: 171 of the 500 worst global-route paths are beyond 5%
@@ -41,7 +69,7 @@ Open in release 1.2:
 - Repair at global route swaps clock-tree buffers to SLVT (five in run r28).
   The ECO swaps them back to the clock-cell list before it times the block,
   so the routed tree is on the list, but the global-route stage's own
-  database is not.
+  database is not. Main keeps the tree out of that repair.
 - `make views-check-case` fails on run r28's views as on r25's: the copy
   with `req_valid` 60 ps late reads -55.6 ps off sign-off at FF, but at SS
   the `req_valid` paths stay above the block's worst setup slack, so the
@@ -61,8 +89,10 @@ build), which made run r27.
 
 ## Targets
 
-Sign-off figures are from `signoff run signoff/kittiwake_trq.toml` on run
-r28's GDS, as `make signoff` runs it at commit 4a069fa. The flow figures are
+Sign-off figures are release 1.2's, from `signoff run
+signoff/kittiwake_trq.toml` on run r28's GDS, as `make signoff` runs it at
+commit 4a069fa. Main's RTL and flow have changed since, and have no finished
+run. The flow figures are
 the flow's own estimates, and the figures of the project's checks name their
 make target and were run on r28's final database.
 
@@ -114,7 +144,7 @@ threads.
 | `make eco` | the timing ECO on the routed block, which `make final` runs before the flow's finish: flavour swaps for setup and hold first (no new route), then, only for what they cannot mend, repair and the whole block routed again from its guides, and swaps once more (`flow/eco.tcl`, `flow/vt_swap.tcl`) |
 | `make views` | the hand-off views of the routed block, each written by the tool in an OpenROAD session of its own (`flow/views.tcl`): GDS, abstract LEF, netlist, SPEF, a timing model at the slow and at the fast corner, and an SDC for each mode and corner (`kittiwake_trq_func_slow.sdc`, `kittiwake_trq_func_fast.sdc`, `kittiwake_trq_shift_slow.sdc`, `kittiwake_trq_shift_fast.sdc`) whose port budgets are numbers against the clock pin that the corner's mean-arrival register gives, so that it reads without /opt/signoff/sdc.tcl; `make views-only` writes them from an existing database (`VIEWS_DB`, `VIEWS_GDS`) without running the flow (on run r25's final database, 4 min 25 s). The kit's SEQ files are read without the clock gates' falling-arc condition, as sign-off reads them, because with it no path to a gated register is timed in shift (runs/r13.rst) |
 | `make views-check` | reads the views back in fresh sessions: the abstract LEF beside the kit's LEFs, both timing models and the netlist (cell name and every port), the GDS in KLayout, and the netlist with the SDC of each mode and corner and the SPEF, timed at that corner against the sign-off report of the same database (`VIEWS_REFERENCE`) within 1 ps; on run r28's views all eight slacks equal sign-off's within 0.001 ps (func setup +40.842 ps at SS and +346.908 ps at FF, hold +19.874 and +6.029 ps). Through run r21 the views had one SDC a mode, written at the slow corner, and fast-corner setup read up to 2.1 ps off sign-off (runs/r21.rst); `make views-check-case` must see the check fail at both corners on a copy whose func SDCs take `req_valid` 60 ps late (`tests/cases/views_late_request.sed`; on runs r25 and r28 it failed at FF only, a listed miss) |
-| `make signoff` | the flow to GDS, the sign-off command and the own checks, from a clean checkout, at the pinned 12 threads (`flow/flow.mk`); a run of record adds `SIGNOFF_RECORD=--record` |
+| `make signoff` | the flow to GDS, the sign-off command and the own checks (beside the sign-off command, each logged in `build/signoff/checks`), from a clean checkout, at the pinned 12 threads (`flow/flow.mk`); a run of record adds `SIGNOFF_RECORD=--record` |
 
 Tools needed: the machine's `signoff` command (the project's sign-off; its
 checks are not copied or wrapped here), OpenROAD-flow-scripts with OpenROAD

@@ -31,7 +31,16 @@ proc eco_extract { name database } {
   }
 }
 
+# Slack read after edits: the timer's worst slack can keep arrivals from before them. In run
+# r32, after the swaps, report_worst_slack read -612.12 ps while report_checks' worst path and
+# repair_timing's first pass read +12.7 ps, and the ECO took the false reading as setup short.
+# Every reading below starts from arrivals found again.
+proc eco_fresh_arrivals { } {
+  sta::arrivals_invalid
+}
+
 proc eco_report { name } {
+  eco_fresh_arrivals
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -78,6 +87,7 @@ sta::arrivals_invalid
 eco_swaps 0
 eco_report swapped
 
+eco_fresh_arrivals
 set setup_short [expr { [sta::worst_slack_cmd max] < 0 }]
 set hold_short [expr { [sta::worst_slack_cmd min] < 0 }]
 set electrical [vt_swap_electrical_violations]
@@ -101,6 +111,7 @@ if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
   # several ps (trial-ecofix: an age-matrix shift path went to -6.0 ps at the fast corner).
   # No hold buffer may take a path's setup slack under the guard: in run r13 one HB4xp67 on
   # req_valid left the request path 0.19 ps at sign-off.
+  eco_fresh_arrivals
   if { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) } {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_GUARD) -verbose

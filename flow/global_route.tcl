@@ -12,6 +12,18 @@ source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] notch_tracks.tcl]
 notch_track_blocks [ord::get_db_block]
 
+# Routing capacity by layer. The platform keeps a quarter of every layer from M2 to M7 (its
+# FASTROUTE_TCL, set at the floorplan, which placement reads). Here M2 and M3, which carry the
+# cells' pins and their access, keep 0.30, M4 and M5 0.20, and M6 and M7, with no pin access
+# and 20% and 4% usage in run r32, 0.10. Nets between the L's two arms turn at the notch's
+# inner corner, and with a quarter kept on M6 and M7 the router cut 119 crossings through the
+# notch's gcells next to it (run r32). On r32's tree-stage database this split gave no
+# overflow, and the same route at the platform's 0.25 gave 94 (four threads; runs/r33.rst).
+# The values stay in the database, so the ECO's incremental routes use them too.
+set_global_routing_layer_adjustment M2-M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose

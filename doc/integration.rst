@@ -11,8 +11,9 @@ internal structure in :doc:`specification`.
 The figures below are from run r28, the run of record of release 1.2
 (runs/r28.rst), unless a table or paragraph names another source. Its RTL
 (229bef8) had the per-bank tickets whose registers some tables name
-(``u_miss_queue.g_ticket``). The present RTL and flow have no finished run
-(runs/r32.rst), so these figures are not yet theirs. ``scripts/integration_figures.tcl``
+(``u_miss_queue.g_ticket``). The present RTL and flow's last run, r33
+(runs/r33.rst), did not sign off, and its figures were not taken into these
+notes. ``scripts/integration_figures.tcl``
 prints them from a run's build folder, so that the next run can be measured in
 the same way::
 

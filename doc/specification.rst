@@ -349,6 +349,16 @@ layer to its northeast. In run ``r26`` placement had put four ``BUFx8``
 clock buffers and group-table compare gates against it, and both routes left
 ten violations, every one within 1 um of the corner.
 
+The rows' keep-out does not govern where the nets that reach round the corner
+are routed. Global route keeps 0.30 of the tracks of M2 and M3, which carry
+the cells' pins and their access, out of its capacity, 0.20 of M4 and M5 and
+0.10 of M6 and M7, in place of the platform's 0.25 on every layer
+(``flow/global_route.tcl``); placement still sees 0.25. With a quarter kept on
+the little-used upper layers, the router cut nets through the notch's gcells
+next to the corner, which have no capacity, and ended with overflow there.
+The values stay in the database, so the ECO's incremental routes use them
+too (runs/r33.rst gives the trials).
+
 Clock tree
 ----------
 

@@ -7,22 +7,20 @@ to the page-table walker, and drains every waiting request of a group when
 its fill returns. It is one flat block, `kittiwake_trq`, on ASAP7 at 850 MHz,
 with nine SRAM macros in an L-shaped outline around the walker's notch.
 
-![layout of run r28, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r28/layout.png)
+![layout of run r33, flops coloured by unit, SRAMs dark blue, notch hatched](runs/r33/layout.png)
 
-The block is not signed off. The last finished run, r28 (release 1.2),
-gives SIGNOFF PASS with 28 checks, but route correlation, one of the
-project's own checks, fails on the same database, and the block counts as
-signed off only when the sign-off command and every own check pass on one
-run. Main has moved on from release 1.2: the miss queue's requeue tickets
-are dense, so a miss of a full bank is never refused a ticket and the oldest
-takes the bank's next freed entry (RTL frozen at 145664b); the layer RC is
-fitted again on run r28 with its capacitance scaled; global route keeps the
-clock tree out of repair; the tree stage no longer runs design repair, which
-crashed OpenROAD on the new netlist (runs/r29.rst); and `make signoff` runs
-the own checks beside the sign-off command. Main's first run, r32 at
-cca733a, stopped in the ECO's detailed route with violations at the notch's
-inner corner and reached no GDS (runs/r32.rst), so main has no signed-off or
-measured layout. The figures below are release 1.2's.
+The block is not signed off. Main's last run, r33 at a90573c (runs/r33.rst),
+is `make signoff SIGNOFF_RECORD=--record` from a clean checkout. It reached
+GDS with no router violation and gives SIGNOFF FAIL on two checks: five
+pins of one net over the 0.32 ns slew limit, and one port register 68.5 ps
+off the mean clock arrival against 58.8 ps. Route correlation, one of the
+project's own checks, fails on 5 of 500 paths, and the other own checks pass.
+The block counts as signed off only when the sign-off command and every own
+check pass on one run. The last run that gave SIGNOFF PASS is r28 (release
+1.2), whose route correlation fails. Main's RTL differs from release 1.2's:
+the miss queue's requeue tickets are dense, so a miss of a full bank is never
+refused a ticket and the oldest takes the bank's next freed entry (RTL frozen
+at 145664b). The figures below are release 1.2's unless a row names r33.
 
 ## Releases
 
@@ -45,21 +43,28 @@ none on 145664b. `make model` finds no error in either protocol model.
 
 Open on main:
 
-- No finished layout of main's RTL and flow. Run r32 (cca733a) ended global
-  route with 119 overflowing crossings in the notch's gcells at its inner
-  corner and the detailed route with 11 violations there. The ECO routed the
-  block again and held at 36 violations until the run was stopped. Route
-  correlation with the new layer RC is measured only on run r28's databases
-  (0 of 500 beyond 5%). Both stand in `signoff/pending`.
-- In run r32 the head register of the miss queue is clocked up to 150 ps
-  after the ring registers it feeds, where a far bit got a twin leaf of its
-  own, and the tree stage inserted 1,595 hold buffers (397 in run r28),
-  1,116 of them on scan shift paths. The cause of the hold buffers was not
-  measured.
+- Run r33 fails sign-off on the slew of net `fill_compare[6]`, whose INVx1
+  driver under the notch's south edge reaches its loads over 160.8 um after
+  the ECO's route of the whole block. The ECO swaps flavours after that route
+  but repairs no slew. It fails on the port skew of
+  `u_group_table.g_entry[2].page[10]` too, which the ECO's port-skew edit
+  reads before that route only. Both stand in `signoff/pending`; sign-off
+  was not run again on r33 with that list.
+- Route correlation on r33: 5 of 500 paths beyond 5% (mean -1.34%, worst
+  +10.60%). Four of them run through cells that the ECO swapped to SLVT after
+  its route; `u_request_in.req_ready` has no changed cell and is 5.15% off.
+  Listed in `signoff/pending`.
+- Global route still puts 81 guides of 25 nets into the notch's gcell at its
+  inner corner (r33's tree-stage database), and region adjustments did not
+  move them. Both of r33's detailed routes ended with no violation.
+- In run r33 the head register of the miss queue is clocked about 80 ps after
+  the ring registers it feeds, and the tree stage inserted 1,595 hold buffers
+  (397 in run r28). The cause was not measured.
 - The tree stage's design repair is left out because OpenROAD crashed in it
   (signal 11 in `dbNetwork::findFlatDbNet`) whenever make passed another set
   of variables; the crash itself was not traced.
-- doc/integration.rst still gives run r28's figures.
+- doc/integration.rst gives run r28's figures; the views were not written
+  from r33.
 
 Open in release 1.2:
 

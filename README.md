@@ -48,8 +48,9 @@ Open on main:
   the ECO's route of the whole block. The ECO swaps flavours after that route
   but repairs no slew. It fails on the port skew of
   `u_group_table.g_entry[2].page[10]` too, which the ECO's port-skew edit
-  reads before that route only. Both stand in `signoff/pending`; sign-off
-  was not run again on r33 with that list.
+  reads before that route only. Both stand in `signoff/pending`. With that
+  list, `signoff run --only electrical` on r33 reads the slew as open; the
+  clocks check was not run again.
 - Route correlation on r33: 5 of 500 paths beyond 5% (mean -1.34%, worst
   +10.60%). Four of them run through cells that the ECO swapped to SLVT after
   its route; `u_request_in.req_ready` has no changed cell and is 5.15% off.

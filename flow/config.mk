@@ -88,10 +88,11 @@ export GPL_ROUTABILITY_DRIVEN ?= 1
 export DETAILED_ROUTE_END_ITERATION = 19
 
 # Timing ECO on the routed block (flow/eco.tcl), on extracted parasitics: slew and capacitance,
-# setup to a 45 ps margin in at most 300 passes without new buffers, then hold; then
-# the whole block is routed again from its guides, which moves the slack of single endpoints
-# by up to 42 ps. At 10 ps (run r9) the routed block read -32.0 ps on 137 endpoints; at 45 ps
-# (trial-eco45, on r9's routed database) -19.0 ps on 4.
+# setup to a 45 ps margin in at most 300 passes without new buffers, then hold; then the nets
+# of new, resized and moved cells are routed again. The margins date from the ECO that routed
+# the whole block again, which moved the slack of single endpoints by up to 42 ps: at 10 ps
+# (run r9) that routed block read -32.0 ps on 137 endpoints; at 45 ps (trial-eco45, on r9's
+# routed database) -19.0 ps on 4.
 export ECO_SETUP_MARGIN = 45
 # Hold is repaired to 12 ps before the route (10 ps reached 36 endpoints of r10's routed block,
 # 15 ps 282); at 5 ps the route left -6.0 ps (trial-ecofix).
@@ -100,6 +101,9 @@ export ECO_HOLD_MARGIN = 12
 # 11.5 ps less than the ECO's own extraction on r13's worst path.
 export ECO_HOLD_SETUP_GUARD = 20
 export ECO_MAX_PASSES = 300
+# Rounds of edits and routes: after each route the block is extracted again, and a round
+# follows while a slew, capacitance or port-skew edit is still wanted (flow/eco.tcl).
+export ECO_ROUTE_ROUNDS = 3
 
 # After the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
 # the same layout (flow/vt_swap.tcl), where their output keeps 15 ps of hold slack; at most ten
@@ -128,6 +132,11 @@ export VT_SWAP_SETUP_GUARD = 30
 export ECO_PORT_SKEW_CLOCK = clk_core
 export ECO_PORT_SKEW_PS = 45
 export ECO_PORT_SKEW_CELL = $(firstword $(CLOCK_BUFFERS))
+# A port register more than 55 ps after the mean at the slow corner (3.8 ps inside the limit;
+# the ECO's route in run r33 moved the latest by 1.3 ps) loses the nearest single-load buffer
+# above it in the tree, where its registers keep 10 ps of setup slack beyond that buffer's delay.
+export ECO_PORT_SKEW_LATE_PS = 55
+export ECO_PORT_SKEW_SETUP_PS = 10
 export ECO_CLOCK_SLEW_PS = 60
 export ECO_CLOCK_TWIN_REACH_UM = 20
 export ECO_SLEW_LIMIT_PS = 288

@@ -4,9 +4,12 @@
 # Flavour swaps come first (flow/vt_swap.tcl): the kit's flavours of a cell share one layout,
 # so a swap needs no new route. Setup takes faster twins, hold slower ones. Only what swaps
 # cannot mend (slew or capacitance over the limit, setup or hold still short) goes to the
-# repair commands, whose new and resized cells need the whole block routed again from its
-# guides; flavour swaps then take back what that route moved. Cells added for port skew and
-# slew (flow/eco_fixes.tcl) take the same route.
+# repair commands. Their new, resized and moved cells, and the cells added or taken out for
+# port skew and slew (flow/eco_fixes.tcl), are legalized, and only the nets whose pins they
+# changed are routed again; every other wire stays as the flow's detailed route left it. The
+# block is then extracted again, and another round of edits and route follows while a slew,
+# capacitance or port-skew edit is still wanted, up to ECO_ROUTE_ROUNDS. Flavour swaps then
+# take back what the routes moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 # port budgets are read again on the routed tree's extraction (flow/port_budgets.tcl)
 source [file join [file dirname [info script]] port_budgets.tcl]
@@ -65,65 +68,45 @@ foreach corner $::env(CORNERS) {
 }
 eco_report before
 
-# cells as routed, without their flavour
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [vt_swap_stem [[$inst getMaster] getName]] [$inst getLocation] \
-    [$inst getOrient]]
+# cells as placed, without their flavour; a flavour swap keeps the layout
+proc eco_cells { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [vt_swap_stem [[$inst getMaster] getName]] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
 }
 
-# new cells for port skew, clock-pin slew and data slew (flow/eco_fixes.tcl): these need the
-# new route below. The incremental global route starts first, so that their nets get guides:
-# in run r12 it started after them, and the detailed route left four of their 23 nets open.
-remove_fillers
-global_route -start_incremental
-set added [eco_port_skew $::env(ECO_PORT_SKEW_CLOCK) [lindex $::env(CORNERS) 0]]
-incr added [eco_clock_slew]
-incr added [eco_data_slew]
-puts "ECO: $added cells added for port skew, clock slew and data slew"
-# After these edits the timer's worst slack read -1,096.85 ps and its TNS -168 ns while its
-# worst path read +19.8 ps (on r10's routed block); all arrivals are found again.
-sta::arrivals_invalid
-
-eco_swaps 0
-eco_report swapped
-
-eco_fresh_arrivals
-set setup_short [expr { [sta::worst_slack_cmd max] < 0 }]
-set hold_short [expr { [sta::worst_slack_cmd min] < 0 }]
-set electrical [vt_swap_electrical_violations]
-puts "ECO: after the swaps, setup short $setup_short, hold short $hold_short, $electrical slew and capacitance violations"
-
-if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
-  # Slew and capacitance, then setup with the delay cells barred, then hold with them freed,
-  # each only where it is short. Setup repair works to ECO_SETUP_MARGIN, since the new route
-  # moves single endpoints by tens of ps; it resizes, swaps pins and clones but does not
-  # buffer: its rebuffering reads the global routes, which a routed block no longer holds in
-  # full (RSZ-0074 in run r9's second ECO, on a net whose route reached one of six pins).
-  set_dont_use $::env(DONT_USE_CELLS)
-  if { $electrical > 0 } {
-    repair_design_helper
+# the pins of each routed net, by name
+proc eco_net_pins { } {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
   }
-  if { $setup_short } {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-      -max_passes $::env(ECO_MAX_PASSES) -skip_buffering -skip_buffer_removal -verbose
-  }
-  # hold to a margin whenever the block is routed again: the new route moves hold slack by
-  # several ps (trial-ecofix: an age-matrix shift path went to -6.0 ps at the fast corner).
-  # No hold buffer may take a path's setup slack under the guard: in run r13 one HB4xp67 on
-  # req_valid left the request path 0.19 ps at sign-off.
-  eco_fresh_arrivals
-  if { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) } {
-    unset_dont_use $::env(HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_GUARD) -verbose
-    set_dont_use $::env(HOLD_DELAY_CELLS)
-  }
+  return $nets
+}
 
-  # only new and resized cells move in legalization
+# Legalizes the new and resized cells around the others, then routes again every net whose
+# pins changed or sit on a new, resized or moved cell. Detailed route keeps the wires of the
+# other nets and routes those without wires from their guides.
+proc eco_route { round cells pins } {
+  set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [info exists before($name)]
-         && [lindex $before($name) 0] eq [vt_swap_stem [[$inst getMaster] getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+         && [lindex [dict get $cells $name] 0] eq [vt_swap_stem [[$inst getMaster] getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -134,31 +117,45 @@ if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
   }
   check_placement -verbose
 
-  # Detailed route routes every net from its guide, whether the net has wires or not: in run
-  # r9, with the wires of only the 148 changed nets destroyed, its first pass read 1,020,732
-  # violations between the new routes and the old wires. So every signal net loses its wires
-  # and keeps its guide, and the whole block is routed again.
   set changed 0
+  set moved [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![info exists before($name)]
-         || $before($name) ne [list [vt_swap_stem [[$inst getMaster] getName]] [$inst getLocation] \
-                                 [$inst getOrient]] } {
+    if { ![dict exists $cells $name]
+         || [dict get $cells $name] ne [list [vt_swap_stem [[$inst getMaster] getName]] \
+                                          [$inst getLocation] [$inst getOrient]] } {
+      dict set moved $name 1
       incr changed
     }
   }
+  set now [eco_net_pins]
   set rerouted 0
   foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr { ![dict exists $pins $name] || [dict get $pins $name] ne [dict get $now $name] }]
+    if { !$touched } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $moved [[$iterm getInst] getName]] } {
+          set touched 1
+          break
+        }
+      }
+    }
+    if { $touched } {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr rerouted
     }
   }
-  puts "ECO: [llength $locked] cells held, $changed cells new, resized or moved, $rerouted nets routed again"
+  puts "ECO round $round: [llength $locked] cells held, $changed cells new, resized or moved, $rerouted nets routed again"
 
   global_route -end_incremental -allow_congestion
   # the stock step's arguments; the routing layers are in the database since the floorplan
-  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1]
   append_env_var drt_args dbProcessNode -db_process_node 1
   append_env_var drt_args OR_SEED -or_seed 1
   append_env_var drt_args OR_K -or_k 1
@@ -173,20 +170,91 @@ if { $setup_short || $hold_short || $electrical > 0 || $added > 0 } {
   if { [repair_antennas] } {
     detailed_route {*}$drt_args
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 
-  # the new route moves single endpoints by tens of ps: swaps again, on its parasitics
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
   eco_extract routed $::env(RESULTS_DIR)/5_4_eco_routed.odb
-  eco_report routed
-  eco_swaps 1
-  eco_report after
-  filler_placement $::env(FILL_CELLS)
-} else {
-  filler_placement $::env(FILL_CELLS)
-  puts "ECO: the swaps alone mended it; no cell moved and no net is routed again"
+  eco_report routed_$round
 }
 
+remove_fillers
+set routed 0
+for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
+  # the new cells' names carry the round (flow/eco_fixes.tcl)
+  set ::eco_round $round
+  set cells [eco_cells]
+  set pins [eco_net_pins]
+  # New cells for port skew, clock-pin slew and data slew (flow/eco_fixes.tcl). The incremental
+  # global route starts first, so that their nets get guides: in run r12 it started after them,
+  # and the detailed route left four of their 23 nets open.
+  global_route -start_incremental
+  set added [eco_port_skew $::env(ECO_PORT_SKEW_CLOCK) [lindex $::env(CORNERS) 0]]
+  incr added [eco_port_skew_late $::env(ECO_PORT_SKEW_CLOCK) [lindex $::env(CORNERS) 0]]
+  incr added [eco_clock_slew]
+  incr added [eco_data_slew]
+  puts "ECO round $round: $added cells added or taken out for port skew, clock slew and data slew"
+  # After such edits the timer's worst slack read -1,096.85 ps and its TNS -168 ns while its
+  # worst path read +19.8 ps (on r10's routed block); all arrivals are found again.
+  eco_fresh_arrivals
+
+  if { $round == 1 } {
+    eco_swaps 0
+    eco_report swapped
+  }
+  eco_fresh_arrivals
+  set setup_short [expr { [sta::worst_slack_cmd max] < 0 }]
+  set hold_short [expr { [sta::worst_slack_cmd min] < 0 }]
+  set electrical [vt_swap_electrical_violations]
+  puts "ECO round $round: setup short $setup_short, hold short $hold_short, $electrical slew and capacitance violations"
+  # after a route, flavour swaps mend setup and hold; another round only for the edits above
+  # and for slew and capacitance
+  if { $round > 1 } {
+    set setup_short 0
+    set hold_short 0
+  }
+  if { !($setup_short || $hold_short || $electrical > 0 || $added > 0) } {
+    break
+  }
+
+  # Slew and capacitance, then setup with the delay cells barred, then hold with them freed,
+  # each only where it is short. Setup repair works to ECO_SETUP_MARGIN; it resizes, swaps pins
+  # and clones but does not buffer: its rebuffering reads the global routes, which a routed
+  # block no longer holds in full (RSZ-0074 in run r9's second ECO, on a net whose route reached
+  # one of six pins).
+  set_dont_use $::env(DONT_USE_CELLS)
+  if { $electrical > 0 } {
+    repair_design_helper
+  }
+  if { $setup_short } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -max_passes $::env(ECO_MAX_PASSES) -skip_buffering -skip_buffer_removal -verbose
+  }
+  # Hold to a margin: the route moves hold slack by several ps (trial-ecofix: an age-matrix
+  # shift path went to -6.0 ps at the fast corner). No hold buffer may take a path's setup
+  # slack under the guard: in run r13 one HB4xp67 on req_valid left the request path 0.19 ps
+  # at sign-off.
+  # After a route, hold buffers go in only where hold is short: the flavour swaps that follow
+  # the last route mend the rest.
+  set hold_floor [expr { $round == 1 ? $::env(ECO_HOLD_MARGIN) : 0 }]
+  eco_fresh_arrivals
+  if { [sta::worst_slack_cmd min] < $hold_floor } {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $hold_floor -setup_margin $::env(ECO_HOLD_SETUP_GUARD) -verbose
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+  }
+  eco_route $round $cells $pins
+  set routed $round
+}
+
+if { $routed > 0 } {
+  # the routes move single endpoints: swaps again, on the last extraction
+  eco_swaps 1
+  eco_report after
+  puts "ECO: $routed rounds of edits and routes"
+} else {
+  puts "ECO: the swaps alone mended it; no cell moved and no net is routed again"
+}
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

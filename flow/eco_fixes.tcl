@@ -221,7 +221,7 @@ proc eco_port_skew { clock corner } {
       lassign [$leaf getLocation] x y
       set n [dict size $leaves_done]
       dict incr leaves_done $key
-      set name eco_skew_${n}_$round
+      set name eco_skew_r${::eco_round}_${n}_$round
       insert_buffer -buffer_cell $cell -load_pins [eco_sta_pin $input] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name \
         -net_name ${name}_net
@@ -236,6 +236,158 @@ proc eco_port_skew { clock corner } {
     }
   }
   return $added
+}
+
+# Late port registers. A port register whose clock comes more than ECO_PORT_SKEW_LATE_PS after
+# the mean at the slow corner has its clock path walked up from its leaf, through buffers and
+# clock gates, to the first buffer that drives a single pin; that buffer is taken out, so that
+# every register below it is clocked earlier by the buffer's delay. It is taken out only while
+# no port register below it then comes earlier than ECO_PORT_SKEW_PS before the mean and every
+# data input below it keeps ECO_PORT_SKEW_SETUP_PS of setup slack beyond that delay. Run r33:
+# the registers of group-table entry 2 hang from a clock gate behind two delay buffers that the
+# tree builder put in for balance, and page[10] came 67.2 ps after the mean before the ECO and
+# 68.5 ps at sign-off (limit 58.8 ps).
+proc eco_port_skew_late { clock corner } {
+  set block [ord::get_db_block]
+  set limit $::env(ECO_PORT_SKEW_LATE_PS)
+  set early_limit $::env(ECO_PORT_SKEW_PS)
+  set guard $::env(ECO_PORT_SKEW_SETUP_PS)
+  set ports [eco_port_register_names]
+  lassign [eco_clock_latencies $clock $corner] latencies mean
+  set offsets [dict create]
+  set late {}
+  foreach name [dict keys $ports] {
+    if { [dict exists $latencies $name] } {
+      set offset [expr { [dict get $latencies $name] - $mean }]
+      dict set offsets $name $offset
+      if { $offset > $limit } {
+        lappend late [list $offset $name]
+      }
+    }
+  }
+  set removed 0
+  set done [dict create]
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry offset name
+    if { [dict exists $done $name] } {
+      continue
+    }
+    # up the clock path to the first buffer with a single load
+    set net [[eco_clock_pin $block $name] getNet]
+    set buffer ""
+    while { $buffer eq "" } {
+      set driver [eco_driver $net]
+      if { $driver eq "" } {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(BUF|ICG)} $master] } {
+        break
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+      if { [string match BUF* $master] && $loads == 1 } {
+        set buffer $inst
+        break
+      }
+      set up ""
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+             && ([string match BUF* $master] || [[$iterm getMTerm] getName] eq "CLK") } {
+          set up [$iterm getNet]
+        }
+      }
+      if { $up eq "" } {
+        break
+      }
+      set net $up
+    }
+    if { $buffer eq "" } {
+      puts [format "ECO port skew: %s %+.1f ps, no single-load buffer above it" $name $offset]
+      continue
+    }
+    set input ""
+    set output ""
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input $iterm
+      } elseif { [$iterm isOutputSignal] } {
+        set output $iterm
+      }
+    }
+    set gain [expr { [get_property [eco_sta_pin $output] arrival_max_rise]
+                     - [get_property [eco_sta_pin $input] arrival_max_rise] }]
+    # the registers below the buffer, their earliest port register and their least setup slack
+    set cone {}
+    set nets [list [$output getNet]]
+    while { [llength $nets] } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+          lappend cone $inst
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+    set earliest 1e9
+    set least 1e9
+    foreach inst $cone {
+      set reg [$inst getName]
+      dict set done $reg 1
+      if { [dict exists $offsets $reg] } {
+        set earliest [expr { min($earliest, [dict get $offsets $reg]) }]
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"
+             && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+          set slack [get_property [eco_sta_pin $iterm] slack_max]
+          if { $slack ne "" && $slack < $least } {
+            set least $slack
+          }
+        }
+      }
+    }
+    set bname [$buffer getName]
+    if { $earliest - $gain < -$early_limit || $least < $gain + $guard } {
+      puts [format "ECO port skew: %s (%+.1f ps) not taken out of %s: %.1f ps earlier would leave its earliest port register at %+.1f ps and its setup slack at %.1f ps" \
+        $bname $offset $name $gain [expr { $earliest - $gain }] [expr { $least - $gain }]]
+      continue
+    }
+    set in_net [eco_sta_net [$input getNet]]
+    set out_net [$output getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [eco_sta_pin $iterm]
+      }
+    }
+    foreach pin $loads {
+      disconnect_pin [eco_sta_net $out_net] $pin
+      connect_pin $in_net $pin
+    }
+    set out_name [$out_net getName]
+    delete_instance [get_cells $bname]
+    delete_net [get_nets $out_name]
+    puts [format "ECO port skew: %s taken out above %s (%+.1f ps), %d registers %.1f ps earlier" \
+      $bname $name $offset [llength $cone] $gain]
+    incr removed
+  }
+  return $removed
 }
 
 # The sinks {distance iterm x y} in two groups by place (two-means from the two sinks farthest
@@ -363,7 +515,7 @@ proc eco_clock_slew { } {
         lappend pins [eco_sta_pin $iterm]
       }
       lassign [eco_location [expr { $sx / [llength $far] }] [expr { $sy / [llength $far] }]] cx cy
-      set name eco_clock_twin_$added
+      set name eco_clock_twin_r${::eco_round}_$added
       insert_buffer -buffer_cell [[$buffer getMaster] getName] -net [eco_sta_net $net] \
         -load_pins $pins -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
       # the new buffer drives the far sinks: it hangs from the parent net, beside the old
@@ -453,6 +605,31 @@ proc eco_data_slew { } {
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
+    # A weak driver gets a strong buffer beside it, which takes every load: in run r33 an
+    # INVx1 under the notch's south edge kept three loads and a far group's buffer, and read
+    # 405.7 ps on a 160.8 um route.
+    set added_here 0
+    if { ![eco_strong_driver [[[$driver getInst] getMaster] getName]] } {
+      set name eco_slew_r${::eco_round}_$added
+      set load ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set load $iterm
+        }
+      }
+      insert_buffer -buffer_cell $::env(ECO_SLEW_CELL) -net [eco_sta_net $net] \
+        -location [eco_location $dx $dy] -buffer_name $name -net_name ${name}_net
+      incr added
+      incr added_here
+      # the loads now hang from the new buffer's net
+      set net [$load getNet]
+      set driver [eco_driver $net]
+      set strong [$driver getInst]
+      if { [[$strong getMaster] getName] ne $::env(ECO_SLEW_CELL) } {
+        error "eco_data_slew: [[$load getInst] getName] is driven by [$strong getName] after the buffer went in"
+      }
+      lassign [$strong getLocation] dx dy
+    }
     set loads {}
     set xs {}
     set ys {}
@@ -487,13 +664,14 @@ proc eco_data_slew { } {
       lappend chunks [list [expr { abs($cx - $dx) + abs($cy - $dy) }] $cx $cy $chunk]
     }
     set chunks [lsort -real -index 0 $chunks]
-    set buffered 0
+    set buffered $added_here
 
-    # A nearest group farther than the span from its driver gets a buffer beside the driver,
-    # so that the long wire has a strong driver. In run r18 a hold cell on scan_in[5] drove
-    # one load 46 um away, which has no second group, and read 320.7 ps after the route.
+    # A nearest group farther than the span from a strong driver gets a buffer beside the
+    # driver, so that the long wire has a strong driver. In run r18 a hold cell on scan_in[5]
+    # drove one load 46 um away, which has no second group, and read 320.7 ps after the route.
+    # A weak driver has its buffer already.
     set first 1
-    if { [lindex $chunks 0 0] > $span } {
+    if { $added_here == 0 && [lindex $chunks 0 0] > $span } {
       set first 0
       lset chunks 0 1 $dx
       lset chunks 0 2 $dy
@@ -504,7 +682,7 @@ proc eco_data_slew { } {
       foreach load $members {
         lappend pins [eco_sta_pin [lindex $load 0]]
       }
-      set name eco_slew_$added
+      set name eco_slew_r${::eco_round}_$added
       insert_buffer -buffer_cell $::env(ECO_SLEW_CELL) -net [eco_sta_net $net] -load_pins $pins \
         -location [eco_location $cx $cy] \
         -buffer_name $name -net_name ${name}_net
@@ -515,6 +693,12 @@ proc eco_data_slew { } {
       [ord::dbu_to_microns $length] $buffered]
   }
   return [expr { $added + $resized }]
+}
+
+# A driver of drive strength 4 or more (BUFx4, BUFx6f, INVx8 and the like) drives a long net
+# itself; x1, x2, x3 and the fractional strengths (xp33, xp67) are weak.
+proc eco_strong_driver { master } {
+  return [expr { [regexp {x([0-9]+)} $master -> strength] && $strength >= 4 }]
 }
 
 # Clock cells back to the list. Repair at global route swaps flavours on the critical paths,

@@ -105,12 +105,16 @@ export ECO_MAX_PASSES = 300
 # follows while a slew, capacitance or port-skew edit is still wanted (flow/eco.tcl).
 export ECO_ROUTE_ROUNDS = 3
 
-# After the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
+# Before the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
 # the same layout (flow/vt_swap.tcl), where their output keeps 15 ps of hold slack; at most ten
 # rounds. On trial-eco45's routed database one round of 39 swaps took setup from -19.0 ps on 4
 # endpoints to +16.0 ps, hold unchanged.
 export VT_SWAP_ROUNDS = 10
 export VT_SWAP_SETUP_MARGIN = 15
+# After the ECO's last route nothing moves the slack again, and sign-off's extraction read
+# what the ECO's own read (run r33: +17.78 and +17.8 ps), so the last swaps work to 5 ps: each
+# one moves a path away from its global-route estimate.
+export VT_SWAP_FINAL_SETUP_MARGIN = 5
 export VT_SWAP_HOLD_GUARD = 15
 # Hold the other way: on paths within 5 ps of a hold miss, one cell a path takes its slower twin
 # where its setup slack is at least 30 ps.

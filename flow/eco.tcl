@@ -54,8 +54,9 @@ proc eco_report { name } {
 
 # registers: whether a launching flop may take a slower twin for hold (after the last route
 # only; before it, hold buffers serve)
-proc eco_swaps { registers } {
-  vt_swap_setup $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_SETUP_MARGIN) $::env(VT_SWAP_HOLD_GUARD)
+# margin: the setup slack that the swaps work to
+proc eco_swaps { registers margin } {
+  vt_swap_setup $::env(VT_SWAP_ROUNDS) $margin $::env(VT_SWAP_HOLD_GUARD)
   vt_swap_hold $::env(VT_SWAP_ROUNDS) $::env(VT_SWAP_HOLD_MARGIN) $::env(VT_SWAP_SETUP_GUARD) \
     $registers
 }
@@ -95,6 +96,62 @@ proc eco_net_pins { } {
     dict set nets [$net getName] [lsort $pins]
   }
   return $nets
+}
+
+# Whether the routed block still wants edits: a pin over its slew or capacitance limit, a
+# register's clock pin over ECO_CLOCK_SLEW_PS, or a port register earlier than
+# ECO_PORT_SKEW_PS or later than ECO_PORT_SKEW_LATE_PS about the mean at the slow corner. The
+# edits themselves act from their own, tighter thresholds (flow/eco_fixes.tcl) once a round
+# runs: in trial-eco-incr a net at 288 ps to 320 ps took a round of its own.
+proc eco_round_wanted { } {
+  eco_fresh_arrivals
+  set electrical [vt_swap_electrical_violations]
+  set clock_slew 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" } {
+      set clock_slew [expr { max($clock_slew, $slew) }]
+    }
+  }
+  lassign [eco_clock_latencies $::env(ECO_PORT_SKEW_CLOCK) [lindex $::env(CORNERS) 0]] latencies mean
+  set early 0.0
+  set late 0.0
+  foreach name [dict keys [eco_port_register_names]] {
+    if { [dict exists $latencies $name] } {
+      set offset [expr { [dict get $latencies $name] - $mean }]
+      set early [expr { min($early, $offset) }]
+      set late [expr { max($late, $offset) }]
+    }
+  }
+  set wanted [expr { $electrical > 0 || $clock_slew > $::env(ECO_CLOCK_SLEW_PS)
+                     || $early < -$::env(ECO_PORT_SKEW_PS) || $late > $::env(ECO_PORT_SKEW_LATE_PS) }]
+  puts [format "ECO: routed block, %d slew and capacitance violations, clock pins at %.1f ps at most, port registers from %+.1f to %+.1f ps: %s" \
+    $electrical $clock_slew $early $late [expr { $wanted ? "another round" : "no further round" }]]
+  return $wanted
+}
+
+# {violations nets}: the count of violations in a detailed route's report and the nets that
+# they name
+proc eco_drc_nets { report } {
+  if { ![file exists $report] } {
+    error "eco_drc_nets: no report $report"
+  }
+  set f [open $report]
+  set text [read $f]
+  close $f
+  set violations [regexp -all -line {^violation type:} $text]
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" } {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      error "eco_drc_nets: $report names net $name, which the block does not hold"
+    }
+    dict set nets [$net getName] $net
+  }
+  return [list $violations [dict values $nets]]
 }
 
 # Legalizes the new and resized cells around the others, then routes again every net whose
@@ -165,6 +222,26 @@ proc eco_route { round cells pins } {
   append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$drt_args
+  # Violations left: the nets that the report names lose their wires and are routed again by
+  # a detailed route of their own, at most twice. In trial-eco-incr (run r33's routed
+  # database) the route of 110 nets left one M4 spacing violation between a neighbour's wire
+  # and the notch's blockage at its inner corner, through nine passes.
+  for { set retry 1 } { $retry <= 2 } { incr retry } {
+    lassign [eco_drc_nets $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt] violations nets
+    if { $violations == 0 } {
+      break
+    }
+    foreach net $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO round $round: $violations route violations left, [llength $nets] nets routed again ([join [lmap net $nets {$net getName}] {, }])"
+    if { [llength $nets] == 0 } {
+      break
+    }
+    detailed_route {*}$drt_args
+  }
 
   # rerouted nets can break the antenna rule again: repair and route once more
   if { [repair_antennas] } {
@@ -182,6 +259,10 @@ set routed 0
 for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
   # the new cells' names carry the round (flow/eco_fixes.tcl)
   set ::eco_round $round
+  # After a route, another round only for what sign-off's limits would fail on that route
+  if { $round > 1 && ![eco_round_wanted] } {
+    break
+  }
   set cells [eco_cells]
   set pins [eco_net_pins]
   # New cells for port skew, clock-pin slew and data slew (flow/eco_fixes.tcl). The incremental
@@ -198,7 +279,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
   eco_fresh_arrivals
 
   if { $round == 1 } {
-    eco_swaps 0
+    eco_swaps 0 $::env(VT_SWAP_SETUP_MARGIN)
     eco_report swapped
   }
   eco_fresh_arrivals
@@ -247,8 +328,10 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
 }
 
 if { $routed > 0 } {
-  # the routes move single endpoints: swaps again, on the last extraction
-  eco_swaps 1
+  # The routes move single endpoints: swaps again, on the last extraction, which no later
+  # step changes, to the smaller margin. Every swap on a path that global route timed moves
+  # that path away from its estimate (route correlation).
+  eco_swaps 1 $::env(VT_SWAP_FINAL_SETUP_MARGIN)
   eco_report after
   puts "ECO: $routed rounds of edits and routes"
 } else {

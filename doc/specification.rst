@@ -412,32 +412,50 @@ every pin and wire. The ECO on the routed block swaps first: cells on paths
 within 15 ps of a setup miss take their SLVT twin, and on a path within 5 ps
 of a hold miss one cell with 30 ps of setup slack takes its next slower twin.
 Only what swaps cannot mend (a slew or capacitance violation, setup or hold
-still short) goes to the repair commands, whose changes need the whole block
-routed again, with hold repaired to 12 ps since the new route moves hold
-slack by several ps; the swaps then run once more, and on a hold path with no
+still short) goes to the repair commands, with hold repaired to 12 ps since
+a new route moves hold slack by several ps. The new, resized and moved cells
+are legalized around the others, which stay in place, and only the nets whose
+pins changed or sit on such a cell lose their wires and are routed again from
+their guides; the detailed route keeps every other wire. For these routes
+the notch's obstructions that are grown over the tracks beside its edges
+(``flow/notch_tracks.tcl``) are carried 0.1 um round its inner corner, so
+that no via at the end of such a track puts its neighbour layer's enclosure
+round the corner, and are taken out again after. Nets that the route's report
+names in a violation left at its end are routed again by a detailed route of
+their own, at most twice. The block is then extracted
+again, and another round of edits and route follows, up to three in all,
+while sign-off's slew, capacitance, clock-slew or port-skew limit would fail
+on that extraction. Last, the swaps run once more, to 5 ps of setup slack,
+since nothing moves the slack after them, and on a hold path with no
 combinational cell to slow the launching flop takes its slower twin
 (``flow/eco.tcl``, ``flow/vt_swap.tcl``).
 
-Three edits on the extracted block add cells before that route
+Four edits on the extracted block add or take out cells before each route
 (``flow/eco_fixes.tcl``), each for a sign-off limit that the tree and design
 repair, working on estimated wires, leave short:
 
-- port skew: the last flop of each scan chain drives its ``scan_out`` port, so
-  it is a port register too (416 in all: 400 functional and the chains' ends).
-  A leaf buffer whose port registers come more than 45 ps before the mean
-  arrival at the slow corner gets the smallest buffer of the clock-cell list
-  (BUFx4) ahead of its input, up to three (the limit is 5% of the period,
-  58.8 ps). ``make check-cells`` fails on any buffer or inverter between
-  ``clk_core`` and the clock pins that is not on the list;
+- early port registers: the last flop of each scan chain drives its
+  ``scan_out`` port, so it is a port register too (416 in all: 400 functional
+  and the chains' ends). A leaf buffer whose port registers come more than
+  45 ps before the mean arrival at the slow corner gets the smallest buffer of
+  the clock-cell list (BUFx4) ahead of its input, up to three (the limit is 5%
+  of the period, 58.8 ps). ``make check-cells`` fails on any buffer or
+  inverter between ``clk_core`` and the clock pins that is not on the list;
+- late port registers: a port register more than 55 ps after the mean loses
+  the nearest buffer above it in the tree that drives a single pin, where no
+  port register below that buffer then comes more than 45 ps early and every
+  data input below it keeps 10 ps of setup slack beyond the buffer's delay.
+  The tree builder balances clock gates with chains of such delay buffers;
 - clock-pin slew: a leaf with a pin over 60 ps at the slow corner gets a twin
   of its buffer, hung from the same parent net, for the group of its sinks
   farther from the buffer when they are split in two by place (sign-off's
   limit is 60 ps at TT, about 0.91 of the slow corner's slew; run r12, which
   gave the twin the farther half of the sinks by distance, left one twin
   between sinks 95 um apart);
-- data slew: a net with a pin over 288 ps (the 0.32 ns limit less 10%) is cut
-  into groups of 25 um along its loads' long side, each group but the
-  driver's own behind a BUFx6f.
+- data slew: a net with a pin over 288 ps (the 0.32 ns limit less 10%) whose
+  driver is weaker than x4 first gets a BUFx6f beside the driver, which takes
+  every load; the net is then cut into groups of 25 um along its loads' long
+  side, each group but the driver's own behind a BUFx6f.
 
 Before these, every buffer and inverter between ``clk_core`` and the clock
 pins that is not on the clock-cell list takes its twin from the list

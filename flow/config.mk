@@ -104,6 +104,10 @@ export ECO_MAX_PASSES = 300
 # Rounds of edits and routes: after each route the block is extracted again, and a round
 # follows while a slew, capacitance or port-skew edit is still wanted (flow/eco.tcl).
 export ECO_ROUTE_ROUNDS = 3
+# The ECO's routes see the notch's grown obstructions (flow/notch_tracks.tcl) carried 0.1 um
+# round its inner corner: a neighbour layer's via enclosure (18 nm) and the spacing to the
+# notch (72 nm on M4) (flow/eco.tcl, eco_corner_keepouts)
+export ECO_CORNER_KEEPOUT_UM = 0.1
 
 # Before the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
 # the same layout (flow/vt_swap.tcl), where their output keeps 15 ps of hold slack; at most ten

@@ -130,6 +130,45 @@ proc eco_round_wanted { } {
   return $wanted
 }
 
+# The notch's obstructions grown over the tracks beside its edges (flow/notch_tracks.tcl),
+# carried ECO_CORNER_KEEPOUT_UM round its inner corner, for the ECO's detailed routes only;
+# returns the new obstructions. A grown track ends at the corner, and a via on it just short
+# of the corner puts the neighbour layer's enclosure round the corner: in trial-eco-incr (run
+# r33's routed database) a VIA34 at (102.573, 112.812), on an M3 track that the grown M3
+# obstruction blocks north of the corner, reached x = 102.601 on M4, 36 nm under the notch,
+# and nineteen passes of each of two routes left that violation. The flow's own route, which
+# ended clean, has no such obstruction, and the database none after the ECO.
+proc eco_corner_keepouts { } {
+  set block [ord::get_db_block]
+  lassign [notch_origin $block] notch_x notch_y
+  set reach [ord::microns_to_dbu $::env(ECO_CORNER_KEEPOUT_UM)]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } {
+      continue
+    }
+    # grown west of the notch's west edge, from the corner north: carried south
+    if { [$box xMax] == $notch_x && [$box xMin] < $notch_x && [$box yMin] == $notch_y } {
+      lappend boxes [list $layer [$box xMin] [expr { $notch_y - $reach }] $notch_x $notch_y]
+    }
+    # grown south of the notch's south edge, from the corner east: carried west
+    if { [$box yMax] == $notch_y && [$box yMin] < $notch_y && [$box xMin] == $notch_x } {
+      lappend boxes [list $layer [expr { $notch_x - $reach }] [$box yMin] $notch_x $notch_y]
+    }
+  }
+  set keepouts {}
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    lappend keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    puts [format "ECO: %s kept out of (%.3f, %.3f) to (%.3f, %.3f) um at the notch's inner corner" \
+      [$layer getName] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+      [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+  }
+  return $keepouts
+}
+
 # {violations nets}: the count of violations in a detailed route's report and the nets that
 # they name
 proc eco_drc_nets { report } {
@@ -221,6 +260,7 @@ proc eco_route { round cells pins } {
   append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set keepouts [eco_corner_keepouts]
   detailed_route {*}$drt_args
   # Violations left: the nets that the report names lose their wires and are routed again by
   # a detailed route of their own, at most twice. In trial-eco-incr (run r33's routed
@@ -246,6 +286,9 @@ proc eco_route { round cells pins } {
   # rerouted nets can break the antenna rule again: repair and route once more
   if { [repair_antennas] } {
     detailed_route {*}$drt_args
+  }
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
 

@@ -421,16 +421,18 @@ measurement and run.
        one of the 500 worst paths.
      - medium
      - RV-07 and RV-08 bring the estimate and the tree to what the route
-       gives, so that the ECO's own edits find less to do. Not closed: the
-       ECO's port-skew step still adds cells, since its own limit (45 ps)
-       lies under sign-off's 58.8 ps, and any added cell routes the block
-       again.
+       gives, so that the ECO's own edits find less to do. The ECO's
+       port-skew step still adds cells, since its own limit (45 ps) lies
+       under sign-off's 58.8 ps, but only the nets that its edits change are
+       routed again; the rest of the block keeps the flow's route
+       (doc/specification.rst, Timing closure on the routed block).
      - run ``r25``: 15.9 ps lost from global route (+80.0) to the routed
        block (+64.1); the ECO added 7 cells (5 port-skew buffers for
        registers 45.5 to 47.4 ps early, 2 data-slew buffers), 37 delay cells
        and 3 flavour swaps for hold, none to SLVT (``r23``: 35 cells, 48
        delay cells, 12 swaps), and changed one cell on one of the 500
-       correlation paths; sign-off setup +68.6 ps at SS (``r23`` +24.7)
+       correlation paths; sign-off setup +68.6 ps at SS (``r23`` +24.7);
+       run ``r35``: the ECO added 20 cells and took one out, routed 98 of the block's nets again in one round (37 minutes of detailed route against 66 for the whole block in ``r33``), and took setup from +1.2 ps on extraction to +10.2 ps at sign-off
 
 A read of release 1.1 found three faults in the miss path and two in the
 flow and the release. The mended miss-path rules were then reviewed as the

@@ -477,6 +477,17 @@ and fill.
      - 0 router violations (flow's route and ECO's route)
      - 50,272
      - 7,688 of cells (sign-off), die 30,158
+   * - r35
+     - aa2ade5, clean checkout, 12 threads
+     - sign-off: SIGNOFF PASS, 28 checks; route correlation fails, 9 of
+       500, and the tree stage's margin (runs/r35.rst)
+     - +10.2 (sign-off, SS)
+     - 0
+     - +7.8 (sign-off)
+     - none
+     - 0 router violations (flow's route and ECO's route of 98 nets)
+     - 50,273
+     - 7,688 of cells (sign-off), die 30,158
 
 Records: :doc:`trial-g32`, :doc:`trial-g40`, :doc:`r1`, :doc:`r2`, :doc:`r4`,
-:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`, :doc:`correlation-r28`, :doc:`r29`, :doc:`r32`, :doc:`r33`.
+:doc:`r5`, :doc:`r6`, :doc:`r7`, :doc:`r8`, :doc:`trial-pins`, :doc:`r9`, :doc:`trial-eco45`, :doc:`trial-vtswap`, :doc:`r10`, :doc:`r11`, :doc:`trial-ecofix`, :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16`, :doc:`r18`, :doc:`r21`, :doc:`r22`, :doc:`r23`, :doc:`trial-fence`, :doc:`r24`, :doc:`r25`, :doc:`r26`, :doc:`r27`, :doc:`trial-corner`, :doc:`r28`, :doc:`correlation-r28`, :doc:`r29`, :doc:`r32`, :doc:`r33`, :doc:`r35`.

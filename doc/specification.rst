@@ -408,9 +408,12 @@ Timing closure on the routed block
 ----------------------------------
 
 The kit's flavours of a cell share one layout, so a swap between them keeps
-every pin and wire. The ECO on the routed block swaps first: cells on paths
-within 15 ps of a setup miss take their SLVT twin, and on a path within 5 ps
+every pin and wire. The ECO on the routed block swaps first: on each path
+within 15 ps of a setup miss the cell with the largest delay takes its SLVT
+twin, one cell a path in each of up to ten rounds, and on a path within 5 ps
 of a hold miss one cell with 30 ps of setup slack takes its next slower twin.
+A path thus changes by about what it lacks, since route correlation counts
+every change to a path that global route timed as error.
 Only what swaps cannot mend (a slew or capacitance violation, setup or hold
 still short) goes to the repair commands, with hold repaired to 12 ps since
 a new route moves hold slack by several ps. The new, resized and moved cells

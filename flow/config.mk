@@ -109,9 +109,9 @@ export ECO_ROUTE_ROUNDS = 3
 # notch (72 nm on M4) (flow/eco.tcl, eco_corner_keepouts)
 export ECO_CORNER_KEEPOUT_UM = 0.1
 
-# Before the ECO's route, cells on paths within 15 ps of failing take their SLVT twin, which has
-# the same layout (flow/vt_swap.tcl), where their output keeps 15 ps of hold slack; at most ten
-# rounds. On trial-eco45's routed database one round of 39 swaps took setup from -19.0 ps on 4
+# Before the ECO's route, on each path within 15 ps of failing the cell with the largest delay
+# takes its SLVT twin, which has the same layout (flow/vt_swap.tcl), where its output keeps 15 ps
+# of hold slack; one cell a path in each of at most ten rounds. On trial-eco45's routed database one round of 39 swaps took setup from -19.0 ps on 4
 # endpoints to +16.0 ps, hold unchanged.
 export VT_SWAP_ROUNDS = 10
 export VT_SWAP_SETUP_MARGIN = 15

@@ -6,10 +6,13 @@
 # before the route, -19.0 ps on 4 endpoints after it), and this pass takes back what the route
 # lost without routing again.
 #
-# Each round reads the failing endpoints (at most 500, each by its worst path) and swaps every
-# combinational cell on those paths that is not yet SLVT, whose twin is not barred, and whose
-# output has at least VT_SWAP_HOLD_GUARD ps of hold slack. Clock tree cells and registers keep
-# their flavour. Parasitics stay as extracted, since the pins do not move.
+# Each round reads the failing endpoints (at most 500, each by its worst path) and, on each
+# such path, swaps the one combinational cell with the largest delay that is not yet SLVT,
+# whose twin is not barred, and whose output has at least VT_SWAP_HOLD_GUARD ps of hold slack.
+# A path thus gets only the swaps it needs: swapping every cell of a failing path, as the
+# flow did through run r35, took paths that global route had timed up to 100 ps (10%) under
+# their estimate, and route correlation counts that as error. Clock tree cells and registers
+# keep their flavour. Parasitics stay as extracted, since the pins do not move.
 # Margins in the constraints' time unit (ps).
 proc vt_swap_setup { max_rounds setup_margin hold_guard } {
   set db [ord::get_db]
@@ -22,40 +25,53 @@ proc vt_swap_setup { max_rounds setup_margin hold_guard } {
     if { [llength $paths] == 0 } {
       break
     }
-    # Names first: a hold query or a swap updates the timing, which frees the paths.
-    set outputs [dict create]
+    # Names and delays first: a hold query or a swap updates the timing, which frees the paths.
+    set path_cells {}
     foreach path $paths {
+      set cells {}
+      set previous ""
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if { [get_property $pin direction] eq "output" } {
-          dict set outputs [get_full_name $pin] [get_full_name [$pin instance]]
+        set arrival [get_property $point arrival]
+        if { [get_property $pin direction] eq "output" && $previous ne "" } {
+          lappend cells [list [expr { $arrival - $previous }] [get_full_name $pin] \
+                           [get_full_name [$pin instance]]]
         }
+        set previous $arrival
       }
+      lappend path_cells [lsort -real -decreasing -index 0 $cells]
     }
     set chosen [dict create]
-    dict for {pin_name inst_name} $outputs {
-      set inst [$block findInst $inst_name]
-      if { $inst eq "NULL" } {
-        continue
+    foreach cells $path_cells {
+      foreach cell $cells {
+        lassign $cell delay pin_name inst_name
+        if { [dict exists $chosen $inst_name] } {
+          break
+        }
+        set inst [$block findInst $inst_name]
+        if { $inst eq "NULL" } {
+          continue
+        }
+        set master [$inst getMaster]
+        if { [$master isSequential] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> stem] } {
+          continue
+        }
+        set net [[$inst getFirstOutput] getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+          continue
+        }
+        set twin ${stem}_ASAP7_75t_SL
+        if { [$db findMaster $twin] eq "NULL" || [vt_swap_barred $twin] } {
+          continue
+        }
+        set hold [get_property [get_pins $pin_name] slack_min]
+        if { $hold eq "" || $hold < $hold_guard } {
+          incr refused_hold
+          continue
+        }
+        dict set chosen $inst_name $twin
+        break
       }
-      set master [$inst getMaster]
-      if { [$master isSequential] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> stem] } {
-        continue
-      }
-      set net [[$inst getFirstOutput] getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-        continue
-      }
-      set twin ${stem}_ASAP7_75t_SL
-      if { [$db findMaster $twin] eq "NULL" || [vt_swap_barred $twin] } {
-        continue
-      }
-      set hold [get_property [get_pins $pin_name] slack_min]
-      if { $hold eq "" || $hold < $hold_guard } {
-        incr refused_hold
-        continue
-      }
-      dict set chosen $inst_name $twin
     }
     dict for {inst_name twin} $chosen {
       replace_cell [get_cells $inst_name] $twin

@@ -8,23 +8,34 @@ active-low reset, eight scan chains and one supply pair on an M8 and M9 mesh.
 Signals use M1 to M7. What the ports do is given in :doc:`interface`, and the
 internal structure in :doc:`specification`.
 
-The figures below are from run r28, the run of record of release 1.2
-(runs/r28.rst), unless a table or paragraph names another source. Its RTL
-(229bef8) had the per-bank tickets whose registers some tables name
-(``u_miss_queue.g_ticket``). The present RTL and flow's last run, r33
-(runs/r33.rst), did not sign off, and its figures were not taken into these
-notes. ``scripts/integration_figures.tcl``
-prints them from a run's build folder, so that the next run can be measured in
-the same way::
+The figures below are from run r35 (runs/r35.rst), ``make signoff
+SIGNOFF_RECORD=--record`` on a clean checkout of aa2ade5, unless a table or
+paragraph names another source. Its RTL (145664b, with the dense requeue
+tickets) and its flow up to the routed block are those of run r33. The ECO on
+the routed block differs. It routes again only the nets that its edits change
+(98 nets in one round on run r35), it takes out the single-load clock buffer
+``delaybuf_5_clk_core`` above the late port registers of group-table entry 2,
+and its swaps after the route work to 5 ps of setup slack. Run r35 passes
+sign-off, but the project's own route correlation check fails on it, so the
+block is not signed off (see Known limits).
 
+``scripts/integration_figures.tcl`` prints the figures from a run's build
+folder, so that the next run can be measured in the same way. Besides the flow
+results and the sign-off report it reads the views and the output of ``make
+views-check`` (``views_check.log``) from that folder. ``make signoff`` writes
+neither, so on its build the views must be written and read back first::
+
+    make views-only
+    make views-check > build/views_check.log
     FIGURES_BUILD=build openroad -no_init -exit scripts/integration_figures.tcl
 
-It stops with exit status 1 on a missing file or a report line that it cannot
-read. On run r28 it stopped at the route correlation log, four of whose table
-lines are garbled, so the correlation and margin figures of run r28 are read
-from the check's own report (``correlation.txt`` among the flow results).
-Coordinates are in um from the die origin at the southwest corner, and times
-are in ps.
+The script stops with exit status 1 on a missing file or a report line that it
+cannot read. For run r35 the views were written by ``make views-only`` from its
+``6_final.odb`` and ``6_final.gds`` into a separate folder and read back by
+``make views-check``, and the script was given a folder that links r35's
+``flow``, ``signoff`` and ``checks`` beside those views and that output.
+There it read every figure and exited with status 0. Coordinates are in um
+from the die origin at the southwest corner, and times are in ps.
 
 Outline
 -------
@@ -36,12 +47,15 @@ because the floorplan puts a placement blockage and routing obstructions on
 M1 to M9 over it (``flow/floorplan.tcl``). Before global route
 ``flow/notch_tracks.tcl`` also obstructs M3 over the two tracks beside the
 notch's west edge, where a via would break the spacing of M2 or M4 to the
-notch. The abstract's obstructions already cover that strip. The floorplan
+notch. The abstract's obstructions already cover that strip. The ECO's
+detailed routes see this obstruction carried 0.1 um south of the inner corner
+(to y = 112.76), and the extension is taken out again after the route. The
+floorplan
 also cuts every row within ``NOTCH_CORNER_KEEPOUT_UM`` (3 um, in
 ``flow/config.mk``) of the notch's inner corner, in the three quadrants of
 the L around it, before the taps are placed, so no cell stands at that corner.
 
-.. list-table:: Outline of run r28, read from ``6_final.odb``
+.. list-table:: Outline of run r35, read from ``6_final.odb``
    :header-rows: 1
 
    * - item
@@ -49,34 +63,34 @@ the L around it, before the taps are placed, so no cell stands at that corner.
      - run
    * - die (bounding box)
      - (0, 0) to (172.368, 174.96), 30,158 um2
-     - r28, ``6_final.odb``
+     - r35, ``6_final.odb``
    * - core
      - (0, 0.27) to (172.368, 174.69), one row inside the south and north
        edges
-     - r28
+     - r35
    * - notch
      - (102.6, 112.86) to (172.368, 174.96), 69.768 x 62.1
-     - r28
+     - r35
    * - notch inner corner
      - (102.6, 112.86)
-     - r28
+     - r35
    * - L (die less notch)
      - 25,825 um2
-     - r28
+     - r35
    * - placement keep-out beside the notch's west edge
      - (101.412, 112.86) to (102.492, 174.96)
-     - r28
+     - r35
    * - M3 obstruction beside the notch's west edge
      - (102.537, 112.86) to (102.6, 174.96)
-     - r28
+     - r35
    * - rows under the notch
      - end at y = 111.78, 1.08 um below the notch
-     - r28
+     - r35
    * - rows cut at the notch's inner corner
      - the rows from y = 109.62 to 116.10 end at x = 99.576 west of the
        corner, and those below y = 111.78 start again at x = 105.624 under
        the notch
-     - r28
+     - r35
 
 The four ``fakeram_256x128`` stand on the south edge and the five
 ``fakeregfile_128x64`` along the south and east edges under the notch. The
@@ -95,7 +109,7 @@ upward, from south to north on a vertical edge and from west to east on a
 horizontal one. On the west edge the response group is placed lowest, then
 clock and reset, then the request group, with 2 um between groups.
 
-.. list-table:: Pins of run r28, read from ``6_final.odb`` (pin centres)
+.. list-table:: Pins of run r35, read from ``6_final.odb`` (pin centres)
    :header-rows: 1
 
    * - interface
@@ -161,9 +175,9 @@ Clock and port timing
 ---------------------
 
 ``clk_core`` is the only clock. It enters on the west edge (see Pins). In
-run r28 the pin drives two ``BUFx8`` cells, the roots of the tree's two
-branches, one with its origin at (17.604, 80.19) next to the pin and one at
-(81.756, 90.18).
+run r35 the pin drives two ``BUFx8`` cells, the roots of the tree's two
+branches, one with its origin at (12.042, 79.65) next to the pin and one at
+(91.8, 86.4).
 
 Every output is driven by a flop and every input is captured by a flop after
 a few gates, so no path runs from an input port to an output port. The
@@ -171,7 +185,7 @@ constraints are ``constraints/kittiwake_trq.sdc``, with the mode chosen by
 ``SDC_MODE`` (``func`` or ``shift``), and the limits are the specification's
 (``signoff/kittiwake_trq.limits.toml``).
 
-.. list-table:: Port budgets (time outside the block, ps), as run r28's
+.. list-table:: Port budgets (time outside the block, ps), as run r35's
    written SDCs carry them (the same at both corners)
    :header-rows: 1
 
@@ -208,15 +222,15 @@ registers on average, not from the ``clk_core`` pin. The SDC takes the
 reference from the sign-off command's ``at_mean_arrival`` procedure, which
 averages the arrival at every register clock pin of ``clk_core``, leaving out
 the SRAMs and the clock gates, and then names the register whose arrival is
-nearest that mean at each corner as the reference pin. In run r28 that is
-``u_group_table.g_entry[30].recorded_number[3]`` at SS and
-``u_group_table.g_entry[12].recorded_number[3]`` at FF, in both modes, and
+nearest that mean at each corner as the reference pin. In run r35 that is
+``u_group_table.g_entry[24].fill_time[8]`` at SS and
+``u_group_table.g_entry[15].fill_time[8]`` at FF, in both modes, and
 each corner's written SDC names its own. A top whose
 registers at these ports see the edge at the block's mean arrival therefore
 has the full budget. Where they see it earlier or later, the difference must
 be counted against the budget.
 
-.. list-table:: Clock arrival at the block's registers, run r28 (ps)
+.. list-table:: Clock arrival at the block's registers, run r35 (ps)
    :header-rows: 1
 
    * - corner
@@ -225,48 +239,47 @@ be counted against the budget.
      - port registers, farthest from the mean (sign-off)
      - SRAM clock pins
    * - SS
-     - 382.7
-     - 288.6 to 486.0
-     - 55.4 (``u_miss_queue.g_ticket[0].live[10]``), limit 58.8
-     - 249.5 to 439.2
+     - 410.4
+     - 307.8 to 522.3
+     - 51.5 (``u_walk_port.walk_data[24]``), limit 58.8
+     - 265.3 to 416.9
    * - TT
-     - 279.8
-     - 212.2 to 358.0
-     - 46.5 (``u_miss_queue.g_ticket[0].live[10]``)
-     - 185.5 to 319.7
+     - 302.2
+     - 228.3 to 383.9
+     - 37.0 (``u_walk_port.walk_data[24]``)
+     - 196.8 to 309.9
    * - FF
-     - 221.6
-     - 167.8 to 286.2
-     - 41.5 (``u_miss_queue.g_ticket[0].live[10]``)
-     - 147.6 to 252.6
+     - 241.0
+     - 183.0 to 305.6
+     - 28.7 (``u_walk_port.walk_data[51]``)
+     - 157.6 to 248.9
 
-The means and port skews are sign-off's figures on run r28
+The means and port skews are sign-off's figures on run r35
 (``clock_arrival_clk_core_func_*`` and the ``clocks`` check, 416 port
 registers). The earliest and latest arrivals and the SRAM clock pins, all with
-the 5% derates, were measured on run r28's ``6_final.odb`` in one OpenROAD
+the 5% derates, were measured on run r35's ``6_final.odb`` in one OpenROAD
 session with all three corners, each with sign-off's SPEF of that corner
 (``SS.spef``, ``TT.spef``, ``FF.spef``), and the slow corner's ``func`` SDC of
-the views. The earliest register is ``u_miss_queue.head_bank[1]`` at SS and
-TT and ``u_group_table.g_entry[13].list_head[4]`` at FF, and the latest is
-``u_group_table.g_entry[6].list_head[3]`` at every corner. The earliest SRAM
-clock pin is ``u_pending_buffer.u_link_ram/rclk`` at SS and TT and
-``u_lookup.u_tlb_ram.g_way[0].u_ram/clk`` at FF, and the latest
-``u_pending_buffer.g_payload[0].g_half[0].u_payload_ram/rclk``. The
-session reads the same means as sign-off, and the same worst slacks at SS
-(setup +40.84 ps, hold +19.87 ps). At TT and FF its setup slacks (+268.18 and
-+349.31 ps) differ from sign-off's (+267.35 and +346.91 ps), because the slow
-corner's SDC times the port budgets against the slow corner's reference pin.
-Sign-off's worst setup path at TT and FF starts at ``req_data[2]``. Its worst
-hold paths at TT and FF run between registers, and the session reads the
-same hold slacks there (+13.62 and +6.03 ps). With each corner's own SDC the
-views read sign-off's figures (see Hand-off views).
+the views. At every corner the earliest register is
+``u_pending_buffer.payload_word[40]`` and the latest is
+``u_group_table.g_entry[25].list_head[3]``. The earliest SRAM clock pin is
+``u_lookup.u_tlb_ram.g_way[3].u_ram/clk`` and the latest
+``u_pending_buffer.g_payload[1].g_half[0].u_payload_ram/rclk``, also at every
+corner. The session reads the same means as sign-off, and the same worst
+slacks at SS (setup +10.199 ps, hold +26.006 ps). At TT and FF its setup
+slacks (+249.992 and +335.428 ps) differ from sign-off's (+251.580 and
++337.206 ps), because the slow corner's SDC times the port budgets against the
+slow corner's reference pin. Sign-off's worst setup path at TT and FF starts at
+``req_valid``. Its worst hold paths at TT and FF run between registers, and
+the session reads the same hold slacks there (+14.947 and +7.785 ps). With
+each corner's own SDC the views read sign-off's figures (see Hand-off views).
 
 The timing model of each corner (see Hand-off views) counts its arcs from the
 ``clk_core`` pin, so they include the insertion delay. Its inputs are modelled
 undriven. Each figure below is the larger of the rise and fall values over the
 pins of its row.
 
-.. list-table:: Timing model of run r28 (``make views-only``, ps, outputs at
+.. list-table:: Timing model of run r35 (``make views-only``, ps, outputs at
    10 fF)
    :header-rows: 1
 
@@ -274,43 +287,42 @@ pins of its row.
      - slow (SS, 0.63 V, 100 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``clk_core`` pin capacitance
-     - 15.9 fF
-     - 16.2 fF
+     - 21.3 fF
+     - 21.6 fF
    * - clock tree path, shortest to longest
-     - 262.7 to 480.0
-     - 155.4 to 283.6
+     - 279.3 to 524.9
+     - 165.9 to 302.6
    * - request inputs, worst setup and hold
-     - 43.1 (``req_data[2]``), 286.9
-     - 7.9 (``req_data[2]``), 168.5
+     - 37.2 (``req_data[1]``), 299.8
+     - -5.7 (``req_valid``), 185.5
    * - ``rsp_ready``, setup and hold
-     - -99.5, 277.4
-     - -78.2, 164.1
+     - -3.6, 231.1
+     - -39.6, 153.0
    * - ``rst_n``, setup and hold
-     - -136.5, 275.0
-     - -90.3, 166.9
+     - -63.0, 220.3
+     - -54.9, 150.2
    * - ``walk_credit``, setup and hold
-     - -91.2, 211.9
-     - -77.2, 144.6
+     - -112.3, 306.1
+     - -85.7, 186.6
    * - fill inputs, worst setup and hold
-     - -55.2, 250.2
-     - -51.7, 159.7
+     - -150.8, 303.8
+     - -103.2, 179.2
    * - ``scan_in``, worst setup and hold
-     - -103.2, 281.5
-     - -93.7, 162.3
+     - -181.8, 314.5
+     - -130.8, 183.6
    * - clock to output, request and response ports
-     - 538.5 (``rsp_data[69]``)
-     - 300.3 (``rsp_data[0]``)
+     - 579.1 (``req_ready``)
+     - 328.3 (``req_ready``)
    * - clock to output, walker and fill ports
-     - 642.4 (``fill_ready``)
-     - 350.5 (``fill_ready``)
+     - 664.1 (``fill_ready``)
+     - 366.3 (``fill_ready``)
    * - clock to output, ``scan_out``
-     - 634.9 (``scan_out[7]``)
-     - 381.2 (``scan_out[7]``)
+     - 619.9 (``scan_out[4]``)
+     - 363.1 (``scan_out[7]``)
 
-Note that ``scan_out[5]`` presents 16.0 fF in both of run r28's models, more
-than ``clk_core`` in the slow model and less in the fast one. ``clk_core`` is
-the largest pin outside the scan ports. The largest ``scan_in`` pin is
-``scan_in[5]`` (7.1 fF slow and fast).
+In both of run r35's models ``clk_core`` is the largest pin (21.3 fF slow and
+21.6 fF fast). The largest scan pins are ``scan_out[5]`` (16.0 fF in both)
+and ``scan_in[7]`` (14.1 fF slow and 14.2 fF fast).
 
 Reset
 -----
@@ -336,24 +348,24 @@ edge by the scan pins. ``scan_en`` must be 0 in function and 1 for the whole
 of load and unload. It is also the test enable of every clock gate, so all
 gates are open in shift. Shift is timed at 100 MHz.
 
-.. list-table:: Scan chains of run r28 (``scan_chains.tsv``)
+.. list-table:: Scan chains of run r35 (``scan_chains.tsv``)
    :header-rows: 1
 
    * - chains
      - flops each
-   * - 0 to 6
-     - 1,202
-   * - 7
-     - 1,201
+   * - 0 to 5
+     - 1,193
+   * - 6 and 7
+     - 1,192
    * - all eight
-     - 9,615
+     - 9,542
 
 ``SDFH`` has only a QN output, so every flop inverts. The chain list
 (``scan_chains.tsv`` among the views, written by the stitch after placement
 and again when the chains are put in clock-leaf order after the tree) gives
 each flop's chain, position from ``scan_in`` and whether the bit it holds is
 the complement of the bit at ``scan_in``. Pattern generation needs that
-file. On run r28 ``make check-scan`` shifted every chain on the final netlist
+file. On run r35 ``make check-scan`` shifted every chain on the final netlist
 as listed.
 
 Power
@@ -365,7 +377,7 @@ straps over the whole L, and M5 straps over each SRAM only, which reach its M4
 supply pins. Via stacks join the rails to M9 directly, two cuts wide, so
 that M3 to M7 stay free for signals.
 
-.. list-table:: Supply grid of run r28, read from ``6_final.odb`` (um)
+.. list-table:: Supply grid of run r35, read from ``6_final.odb`` (um)
    :header-rows: 1
 
    * - layer
@@ -392,7 +404,7 @@ that M3 to M7 stay free for signals.
 The top connects to the M9 straps, which are the block's supply pins. The
 abstract LEF also lists the M1, M2 and M8 shapes of each net as pin shapes.
 
-.. list-table:: M9 supply straps of run r28, read from ``6_final.odb``
+.. list-table:: M9 supply straps of run r35, read from ``6_final.odb``
    :header-rows: 1
 
    * - net
@@ -416,10 +428,10 @@ y. Each site is a 20 um pad, and it feeds its net at the points every 2 um
 along each M9 strap of that net under the pad. The points are generated by
 ``scripts/power_sources.py`` into ``signoff/power_sources.toml``. Sites that
 fall in the notch have no strap under them and are left out. The committed
-file matches what the script writes from run r28's ``6_final.odb``, and
+file matches what the script writes from run r35's ``6_final.odb``, and
 sign-off fed each net at its 297 points.
 
-.. list-table:: Bump sites assumed by the drop analysis, on run r28's M9 straps
+.. list-table:: Bump sites assumed by the drop analysis, on run r35's M9 straps
    :header-rows: 1
 
    * - net
@@ -440,21 +452,21 @@ Each SRAM counts its Liberty power under the testbench workload plus 3 mW
 ``macro_mw`` in ``signoff/kittiwake_trq.limits.toml`` and the specification's
 Power grid section state. The drop limit is 2% per rail.
 
-.. list-table:: Power and drop, run r28 sign-off (TT, workload run)
+.. list-table:: Power and drop, run r35 sign-off (TT, workload run)
    :header-rows: 1
 
    * - figure
      - value
    * - total power
-     - 41.4 mW (estimate)
+     - 40.8 mW (estimate)
    * - SRAM power, including 19.5 mW of stated figures
      - 29.2 mW (estimate)
    * - drop, ``VDD``
-     - 1.49%, 10.4 mV (estimate), worst at
-       ``clkbuf_1_0__f_u_group_table.g_entry[27].tail_clock``
+     - 0.93%, 6.48 mV (estimate), worst at
+       ``clkbuf_0_u_group_table.g_entry[10].tail_clock``
    * - drop, ``VSS``
-     - 1.17%, 8.19 mV (estimate), worst at
-       ``clkbuf_0_u_group_table.g_entry[29].alloc_clock``
+     - 0.92%, 6.41 mV (estimate), worst at
+       ``u_walk_port.walk_data[18]``
 
 The drop is measured from ideal supplies at the feed points. The top's own
 drop from the bumps to those points adds to it, so the chip's drop budget
@@ -514,11 +526,12 @@ beside the kit's LEFs, both Liberty models and the netlist load with the cell
 name and all 360 signal ports, the GDS opens in KLayout with the one top
 cell at the LEF's size, and the netlist with each mode's SDC and the SPEF is
 timed at each corner with that mode's and corner's SDC against the sign-off
-report of the same database, within 1 ps. The views must come from the database that sign-off judged (its hash is
-compared). ``make views-check-case`` shows the check failing on a copy whose
-two ``func`` SDCs take ``req_valid`` 60 ps late.
+report of the same database, within 1 ps. The views must come from the
+database that sign-off judged (its hash is compared). ``make
+views-check-case`` shows the check failing on a copy whose two ``func`` SDCs
+take ``req_valid`` 60 ps late.
 
-.. list-table:: Readback of run r28's views against run r28's sign-off (ps)
+.. list-table:: Readback of run r35's views against run r35's sign-off (ps)
    :header-rows: 1
 
    * - mode
@@ -529,43 +542,43 @@ two ``func`` SDCs take ``req_valid`` 60 ps late.
      - hold, readback
    * - ``func``
      - SS
-     - +40.842
-     - +40.842
-     - +19.874
-     - +19.874
+     - +10.199
+     - +10.199
+     - +26.006
+     - +26.006
    * - ``func``
      - FF
-     - +346.908
-     - +346.908
-     - +6.029
-     - +6.029
+     - +337.206
+     - +337.206
+     - +7.785
+     - +7.785
    * - ``shift``
      - SS
-     - +5477.060
-     - +5477.060
-     - +19.874
-     - +19.874
+     - +5448.848
+     - +5448.849
+     - +26.006
+     - +26.006
    * - ``shift``
      - FF
-     - +5700.908
-     - +5700.908
-     - +6.029
-     - +6.029
+     - +5691.206
+     - +5691.206
+     - +7.785
+     - +7.785
 
-Every row agrees within 0.001 ps. Through run r21 the views had one SDC a mode,
-written at the slow corner, and the fast corner read it with the slow
-corner's reference pin: its setup slacks came out 0.25 ps (run r16) and
-2.1 ps (run r21) better than sign-off's, since at FF the worst setup path
-started at ``req_valid``. On run r28 ``make views-check-case`` takes
-``req_valid`` 60 ps late in both ``func`` SDCs, and the check fails at FF
-only, with ``func`` setup -55.6 ps off sign-off. At SS the readback equals
-sign-off, because the worst setup path there does not start at a port and
-every ``req_valid`` path stays above it even 60 ps late. The target expects a
-failure at both corners, so it exits with an error on run r28. The kit's
-SEQ files are read without the clock gates' falling-arc
-condition, as sign-off reads them: with that condition no rising edge passes a
-gate held open by ``scan_en``, and no path to a gated register is timed in
-``shift``.
+Every row agrees within 0.001 ps, and ``make views-check`` passes on run r35.
+Through run r21 the views had one SDC a mode, written at the slow corner, and
+the fast corner read it with the slow corner's reference pin: its setup slacks
+came out 0.25 ps (run r16) and 2.1 ps (run r21) better than sign-off's, since
+at FF the worst setup path started at ``req_valid``. On run r35 ``make
+views-check-case`` takes ``req_valid`` 60 ps late in both ``func`` SDCs, and
+the check fails at FF only, with ``func`` setup -60.000 ps off sign-off. At SS
+the readback equals sign-off, because the worst setup path there does not
+start at a port and every ``req_valid`` path stays above it even 60 ps late.
+The target expects a failure at both corners, so it exits with an error on
+run r35, as on runs r25, r28 and r33. The kit's SEQ files are read without the
+clock gates' falling-arc condition, as sign-off reads them. With that
+condition no rising edge passes a gate held open by ``scan_en``, and no path
+to a gated register is timed in ``shift``.
 
 Inherited set-up
 ----------------
@@ -588,7 +601,7 @@ what the next blocks on this flow start from.
      - ``flow/setup/make_setup.tcl`` from the slow Liberty of LVT, SLVT and
        RVT in the installed kit
      - generated from the kit for each run through r13; the committed copy
-       from r14 on, unchanged through r28
+       from r14 on, unchanged through r35
    * - clock-cell list: ``BUFx4``, ``BUFx4f``, ``BUFx5``, ``BUFx6f``,
        ``BUFx8`` and ``CKINVDCx5p33``, ``CKINVDCx6p67``, ``CKINVDCx8``,
        ``INVx4`` to ``INVx8``, all LVT
@@ -606,8 +619,10 @@ what the next blocks on this flow start from.
        and scales each layer's resistance by the driver-to-sink ratio of the
        nets routed mainly on that layer. Layers within 5% of one another
        share one scale, which the ``-signal`` wire resistance also takes.
-       Capacitance, via resistance and the ``-clock`` wire RC are not scaled
-       (:doc:`specification`, Timing correlation)
+       Every layer's capacitance and the ``-signal`` wire capacitance take
+       one scale, the net capacitance ratio of the same nets
+       (``--capacitance common``). Via resistance and the ``-clock`` wire RC
+       are not scaled (:doc:`specification`, Timing correlation)
      - fitted on r14 (21,950 nets; capacitance +3.6% mean and 18.9% rms
        error, resistance +0.0% and 1.1%) and used unscaled by r16. Scaled on
        r16 (47,655 nets and 68,194 sinks; resistance x1.3337, capacitance
@@ -615,46 +630,60 @@ what the next blocks on this flow start from.
        Fitted on r24 (23,884 nets; capacitance +4.3% mean and 19.7% rms
        error, resistance -0.2% and 1.1%) and scaled on its 49,527 nets and
        63,863 sinks within the limits (resistance of M2, M3, M4 and M6
-       x1.303 in common, of M5 x1.172, of M1, M7, M8 and M9 unscaled), used
-       by r25 to r28. Error on r28 (``grt_spef.tcl`` on its ``5_1_grt.odb``
-       with this table, and ``fit_grt_rc.py --report-only`` against
-       sign-off's ``SS.spef``): over 51,891 nets and 76,342 sinks the
-       extraction gives 1.0505 times the estimate's driver-to-sink
-       resistance (the estimate 4.8% low) and 0.9074 times its net
-       capacitance (10.2% high)
+       x1.303 in common, of M5 x1.172, of M1, M7, M8 and M9 unscaled,
+       capacitance unscaled), used by r25 to r28. Fitted again on r28
+       (25,067 nets; capacitance +3.9% mean and 18.4% rms error, resistance
+       -0.1% and 1.1%) and scaled on its 51,805 nets and 67,059 sinks
+       (resistance of M2, M3, M4 and M6 x1.3086 in common, of M5 x1.1659,
+       of M1, M7, M8 and M9 unscaled, capacitance x0.9075), used from r29 on
+       (runs/correlation-r28.rst). Error on r35 (``grt_spef.tcl`` on its
+       ``5_1_grt.odb`` with this table, and ``fit_grt_rc.py --report-only``
+       against sign-off's ``SS.spef``): over 50,822 nets and 75,011 sinks
+       the extraction gives 1.0536 times the estimate's driver-to-sink
+       resistance (the estimate 5.1% low) and 0.9913 times its net
+       capacitance (0.9% high)
    * - setup and hold margin of each stage
      - ``flow/setup/margins.tsv``
      - by hand, from the slack that a routed run's 200 worst endpoints lose
        by sign-off
-     - r9 and r13, used in r14 to r28: the floorplan 470 ps and global
+     - r9 and r13, used in r14 to r35: the floorplan 470 ps and global
        route 80 ps, each the largest loss on record (426.6 ps in r9,
        73.6 ps in r13) plus 10%, rounded up to 10 ps, the tree 60 ps (r9
-       lost 51.3 ps) and placement 150 ps (r9 lost 38.1 ps). On r28 the
-       floorplan loses 365.2 ps, placement -68.2 ps, the tree 25.8 ps and
-       global route 5.2 ps
+       lost 51.3 ps) and placement 150 ps (r9 lost 38.1 ps). On r35 the
+       floorplan loses 427.6 ps, placement 49.7 ps, the tree 65.2 ps and
+       global route 77.0 ps
 
 The floorplan and global-route margins were raised after run r13's correlation
-check found them 25.7 ps and 3.6 ps short of that run's losses. On run r28
-every stage's margin covers its loss (``make check-correlation``).
+check found them 25.7 ps and 3.6 ps short of that run's losses. On run r35
+the tree's 60 ps margin does not cover its loss of 65.2 ps (at
+``u_miss_queue.g_ring[13].stored[50]``), and ``make check-correlation`` fails
+on it. The other three margins cover their losses, although the floorplan and
+global-route losses of run r35 are above the r9 and r13 losses from which
+those margins were set.
 
 Known limits
 ------------
 
 ``signoff/pending`` lists the targets of the specification that are not yet
-met, each with its figure and the run that measured it. Sign-off passes on run
-r28 (SIGNOFF PASS, 28 checks passed), and so do the project's own checks that
-``make signoff`` runs on the same database (scan shift, four-state, cells,
-floorplan and stage margins), except route correlation, which is the one item
-on the list. Route correlation was the one item open in release 1.0 (8 of the
-500 worst global-route paths beyond 5% on run r23), and it passed on run r25
-with the fanout and length limits of design repair and the layer RC fitted on
-run r24. With the same layer RC, 171 of the 500 paths of run r28 are beyond
-5% between global-route and extracted path delay (mean +3.64%, mean of
-magnitudes 3.65%, worst +6.86% at ``u_miss_queue.g_ring[2].stored[72]``), and
-none of them runs through cells changed after global route
-(``make check-correlation``). All 171 end in the miss queue's ring
-(``u_miss_queue.g_ring``), and on each of them the global-route estimate is
-longer than the extracted delay.
+met, each with its figure and the run that measured it. Sign-off passes on
+run r35 (SIGNOFF PASS, 28 checks passed). Of the project's own checks that
+``make signoff`` runs on the same database, scan shift, four-state, cells and
+floorplan pass, and route correlation fails, so ``make signoff`` exits with an
+error and the block is not signed off. On run r35, 9 of the 500 worst
+global-route paths are beyond 5% between global-route and extracted path delay
+(mean -3.10%, mean of magnitudes 3.22%, worst +9.48% at
+``u_group_table.g_entry[27].entry_state[2]``), and the tree stage loses more
+than its margin (see Inherited set-up). Six of the nine paths end in the miss
+queue's ring (``u_miss_queue.g_ring``) and extract up to 6.06% slower than
+global route estimates them, five with no changed cell and one with one. The
+two paths of ``u_group_table.g_entry[27]`` are 7.94% and 9.48% faster than the
+estimate, because the ECO took their cells to SLVT before its route. The
+ninth, ``u_request_in.req_ready``, is 5.58% faster with no changed cell
+(``make check-correlation``). Route correlation was the one item open in
+release 1.0 (8 of the 500 paths beyond 5% on run r23), it passed on run r25,
+and 171 paths of run r28 and 5 of run r33 were beyond 5%. The list also holds
+the routing at the notch's inner corner, where the ECO's routes need the grown
+M3 obstruction carried round that corner.
 
 The SRAM views of the kit (``fakeram_256x128``, ``fakeregfile_128x64``) are
 typical only, so every figure that rests on them is an estimate:
@@ -670,7 +699,7 @@ The views carry further limits that an integrator must allow for:
 * The abstract LEF's ``SIZE`` is the bounding box. Its obstructions cover the
   L only, so the top must let the walker overlap the macro in the notch.
 * The GDS holds no SRAM layout, and sign-off's DRC and LVS took the SRAMs as
-  black boxes by their LEF pins. In run r28 the DRC deck ran on 65 of the
+  black boxes by their LEF pins. In run r35 the DRC deck ran on 65 of the
   die's 324 windows, and LVS traced metal and vias to cell pins without device
   extraction, since the kit has no LVS deck.
 * The kit has one RC rule set, so the SS, TT and FF parasitics are one
